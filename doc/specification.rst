@@ -1,0 +1,505 @@
+Socotra-MLSE specification
+==========================
+
+Socotra-MLSE equalizes and detects one 64 GBd PAM4 backplane lane. Every
+``lane_clk`` cycle in which the ADC deserializer marks its word valid, the
+block takes 64 samples, equalizes them with a feed-forward equalizer (FFE)
+to a 1+αD target, decides the 64 symbols with a windowed four-state trellis,
+undoes the link partner's mod-4 precoder and hands 128 Gray-coded bits to
+the FEC decoder. The FFE taps and α adapt by sign-sign LMS.
+
+The block is sixteen copies of one hardened tile, ``mlse_tile``, each of
+which owns four symbol positions, and a control top, ``mlse_lane``. It is
+built in ASAP7 and closed at 1.0 GHz at SS, 0.63 V, 100 C, with hold met at
+FF as well. The lane is replicated 144 times in the switch, so the outline
+is kept to what the logic needs.
+
+The Python model in ``model/`` is the executable form of this document.
+Decisions, taps and α of the RTL match it bit for bit.
+
+Names
+-----
+
+============================  =====================================================
+item                          names
+============================  =====================================================
+levels                        ``mlse_tile``, ``mlse_lane``
+clocks                        ``lane_clk`` (1.0 GHz), ``fabric_clk`` (400 MHz),
+                              asynchronous to each other
+modes                         ``func``; ``shift`` (both clocks at 100 MHz,
+                              ``scan_en`` at 1)
+resets                        ``lane_rst_n``, ``fabric_rst_n``, active low,
+                              asynchronous at the pin
+port prefixes                 ``adc_`` (west), ``dec_`` (east), ``ahb_`` (north),
+                              ``scan_`` (south)
+sizing parameter              ``NUM_TAPS`` in ``mlse_pkg``, 8 to 14
+============================  =====================================================
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned. ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity.
+
+* Sample ``x[n]`` is 7-bit signed. Within a word, sample k (k = 0 to 63)
+  lies at ``adc_data[7k+6:7k]`` and sample 0 is the earliest. Across words
+  the samples form one stream, ``n = 64·w + k`` for valid word w.
+* Tap ``c[k]`` (k = 0 to ``NUM_TAPS``-1) is 7-bit signed with 5 fractional
+  bits. Tap k multiplies ``x[n-k]``. The FFE output is
+
+  .. code-block:: text
+
+     sum[n] = Σ_k c[k]·x[n-k]            (17-bit signed, exact)
+     y[n]   = sat8((sum[n] + 16) >>> 5)  (round half up, clamp to -128..127)
+
+* Symbol index b (0 to 3) stands for level ``s(b) = 2b-3``.
+* α is ``a/64`` with ``a`` a 6-bit unsigned value. The target for the
+  current symbol b and the previous symbol p is
+
+  .. code-block:: text
+
+     t(b, p) = 16·s(b) + ((a·s(p) + 2) >>> 2)
+
+  so ``|t| ≤ 95``. The sixteen targets are held in the register stage TL.
+* The branch metric is ``bm(y, b, p) = min(|y - t(b, p)|, 127)``, 7 bits.
+* Path metrics are 9-bit and wrap modulo 512. Metric ``u`` is less than
+  ``v`` when bit 8 of ``(u - v) mod 512`` is set. Branch metrics are below
+  128 and every window starts from equal metrics, so the spread of live
+  metrics stays below 256 and the compare is exact.
+* ``sgn(v)`` is -1, 0 or +1. ``sgnx(v)`` is -1 for a negative v and +1
+  otherwise; it is used for samples only.
+* The precoder decoder forms ``d[n] = (b[n] + b[n-1]) mod 4`` and Gray codes
+  it: 0, 1, 2, 3 become 00, 01, 11, 10.
+
+Minimum of four
+~~~~~~~~~~~~~~~
+
+Every choice among four candidates (path metrics, slicer errors, end
+states) is the same tree, so ties always go to the lower index:
+
+.. code-block:: text
+
+   m01 = (v1 < v0) ? 1 : 0
+   m23 = (v3 < v2) ? 3 : 2
+   win = (v[m23] < v[m01]) ? m23 : m01
+
+with ``<`` the modulo compare for path metrics and the plain unsigned
+compare for error magnitudes.
+
+Valid-word time
+---------------
+
+``adc_q`` registers ``adc_data`` every cycle, and each valid copy registers
+``adc_valid``. A cycle in which the registered valid is 1 is an *advance*.
+Every pipeline register of the tiles and of the top's lane pipeline (tail,
+wrap, reduction, accumulators, counter, output) changes only at an advance,
+so the block's decisions, taps, α and count depend only on the sequence of
+valid words and never on where the gaps fall. The model is written in
+advances.
+
+Word w enters stage X at advance ``w+1`` and sits in stage number s after
+advance ``w+s``. The stage numbers below are those positions.
+
+After a lane reset the count ``fill`` of advances restarts at 0 and
+saturates at 31. A register that reads stage s takes real data at an
+advance only when ``fill ≥ s`` before that advance. This gates:
+
+=====================  =================  ==========================
+register               reads stage        loads or updates when
+=====================  =================  ==========================
+``wrap_eq``            D1 (5)             ``fill ≥ 5``
+``wrap_sym``           SEL (19)           ``fill ≥ 19``
+tap accumulators       R2 of taps (8)     ``fill ≥ 8``
+α accumulator          R2 of α (22)       ``fill ≥ 22``
+error counter          R2 of count (22)   ``fill ≥ 22``
+``out_q``, dec_valid   DEC (21)           ``fill ≥ 21``
+=====================  =================  ==========================
+
+``tail_q``, ``wrap_eq`` and ``wrap_sym`` reset to zero, so the first word
+after a reset sees zero samples before it, zero equalized samples on the
+left of tile 0 and symbol index 0 before its first symbol. Before that
+gating acts the other stages may hold data from before the reset; nothing
+reads it.
+
+Tile
+----
+
+Tile i (0 to 15) owns stream positions ``64w + 4i + m``, m = 0 to 3.
+
+Pipeline
+~~~~~~~~
+
+=====  ===========  ===========================================================
+stage  register     contents and work
+=====  ===========  ===========================================================
+1      X            window ``x[4i-NUM_TAPS+1 .. 4i+3]`` from ``x_in``
+1      T            taps and ``a`` from ``tap_in``, ``alpha_in``
+2      TL           the sixteen targets ``t(b, p)`` computed from ``a`` in T
+2      P1           partial products and first compressor levels, 4 positions
+3      P2           carry-save sums, 4 positions
+4      F            ``y`` for the 4 positions (port ``eq_now``)
+5      D1           F delayed (port ``eq_prev``)
+5      S1           for each position and each previous symbol p: the nearest
+                    symbol and its error
+6      C            slicer decision per position, tap statistics
+                    (port ``stat_tap``)
+6      W            trellis window: ``ovl_left``, own D1, ``ovl_right``
+7-18   A1-A12       one add-compare-select step a stage
+19     SEL          4 decided symbols, α products, slicer symbols aligned
+                    (port ``sym_last``)
+20     SEL2, NB     own symbols; neighbour's last symbol from ``sym_prev``;
+                    ``stat_alpha`` and ``stat_err``
+21     DEC          8 output bits (port ``dec_out``)
+=====  ===========  ===========================================================
+
+T and TL are rewritten at every advance from ``tap_in`` and ``alpha_in``,
+which the top drives from its accumulators every cycle. Each stage uses TL
+as it stands at that advance, so one word can see two values of α on its
+way through the trellis. The model does the same.
+
+FFE (X, P1, P2, F)
+~~~~~~~~~~~~~~~~~~
+
+Each of the four positions computes ``y[n]`` as in Arithmetic from the X
+window and the taps in T. The split of the tree between P1, P2 and F is
+free. We use radix-4 Booth partial products and a carry-save tree, with the
+carry-propagate add, the rounding and the clamp in F. The references
+*High-Speed and Energy-Efficient Carry Look-Ahead Adder* (section 3) and
+*Optimized structures of hybrid ripple carry and hierarchical carry
+lookahead adders* (section 4) are the background for the final adder.
+
+Slicer and tap statistics (S1, C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S1 takes ``y`` from F. For each position and each previous symbol p it
+finds the symbol ``b_p`` that minimizes ``|y - t(b, p)|`` (minimum of four
+over b) and keeps ``e_p = y - t(b_p, p)`` (9-bit signed).
+
+C picks ``p*``, the minimum of four over ``|e_p|``. The slicer symbol of
+the position is ``b_{p*}`` and its error ``e = e_{p*}``. For every tap k
+
+.. code-block:: text
+
+   stat_tap[k] = Σ_m sgn(e[4i+m]) · sgnx(x[4i+m-k])      (-4..4, 4 bits)
+
+The sample signs come from the X window of the same word, delayed to C.
+
+The slicer symbols go down a delay line that lines them up with SEL.
+
+Trellis (W, A1-A12, SEL)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window ``w[0..11]`` holds the equalized samples of positions
+``4i-4 .. 4i+7``: ``w[0..3]`` from ``ovl_left``, ``w[4..7]`` from the own D1
+and ``w[8..11]`` from ``ovl_right``. The state is the current symbol b.
+
+* Step 1 starts from four equal metrics: ``PM1[b] = bm(w[0], b, p)``
+  minimized over p (minimum of four over p).
+* Step j = 2 to 12 reads ``w[j-1]``. For each state b it forms
+  ``PM[p] + bm(w[j-1], b, p)`` for the four predecessors p, keeps the
+  minimum of four, and records the winner ``p*``.
+* The branch metrics of step j+1 are computed in stage Aj from ``w[j]`` and
+  TL, so stage A(j+1) only adds and compares.
+* Survivors are kept by register exchange for steps 5 to 8 only (the own
+  positions). At step j in 5..8, state b's row becomes the row of ``p*``
+  with slot ``j-5`` set to b. At steps 9 to 12 it becomes the row of ``p*``.
+* At the same steps each row also carries the α product of its branch,
+  ``q = sgn(w[j-1] - t(b, p*)) · sgn(s(p*))``, coded in 2 bits, and passes
+  it on in the same way.
+* SEL takes the minimum of four over ``PM12``. Its row gives the four
+  decided symbols and the four α products. ``sym_last`` is the symbol of
+  position 4i+3.
+
+The α statistic comes from the trellis and not from the slicer. A slicer
+that sees one sample can't tell ``(b, p)`` pairs apart whose targets
+coincide or nearly do, and with α near 0.5 its choice pulls α towards a
+wrong value from most starting points. The trellis decides over twelve
+samples, and in the model α then converges from every permitted start.
+The α loop is longer than the tap loop (Adaptation), which costs nothing,
+because α does not enter the FFE.
+
+Statistics and decoder (SEL2, NB, DEC)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``stat_alpha`` is the sum of the four α products (-4..4).
+* ``stat_err`` is the number of own positions whose slicer symbol differs
+  from the decided symbol (0..4).
+* NB registers ``sym_prev``, the decided symbol of position 4i-1, while
+  SEL2 takes the own symbols.
+* DEC forms the four Gray-coded outputs, using NB as ``b[4i-1]``. Output m
+  lies at ``dec_out[2m+1:2m]``.
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile register is a pipeline register clocked through a clock gate
+enabled by ``pipe_en``, the top's valid copy for that tile. ``pipe_en``
+is the one tile input that acts in the cycle it arrives and is not
+registered, because it must hold X in the same cycle in which the top's
+``adc_q`` holds an invalid word. The tile holds no control state, so it
+has no reset input. It keeps the plan's pipeline in every other respect.
+
+Tile ports
+~~~~~~~~~~
+
+==============  ===  ===================  ===========================================
+port            dir  width                 contents
+==============  ===  ===================  ===========================================
+``lane_clk``    in   1
+``pipe_en``     in   1                    advance, from the top's copy at the pin
+``x_in``        in   7·(NUM_TAPS+3)       window, oldest sample in the low bits
+``tap_in``      in   7·NUM_TAPS           tap k at bits 7k+6:7k
+``alpha_in``    in   6                    ``a``
+``eq_now``      out  32                   F, position m at bits 8m+7:8m
+``eq_prev``     out  32                   D1, same layout
+``ovl_left``    in   32                   neighbour's ``eq_prev`` (positions 4i-4..)
+``ovl_right``   in   32                   neighbour's ``eq_prev`` (positions 4i+4..)
+``sym_last``    out  2                    decided symbol of position 4i+3 (SEL)
+``sym_prev``    in   2                    decided symbol of position 4i-1
+``dec_out``     out  8                    DEC
+``stat_tap``    out  4·NUM_TAPS           C, tap k at bits 4k+3:4k
+``stat_alpha``  out  4                    SEL2
+``stat_err``    out  3                    SEL2, unsigned
+``scan_en``     in   1                    clock gates' test enable; scan enable
+``scan_in``     in   1                    chain input
+``scan_out``    out  1                    chain output (0 in the RTL)
+==============  ===  ===================  ===========================================
+
+Top
+---
+
+Input
+~~~~~
+
+``adc_q`` takes ``adc_data`` every cycle. ``adc_valid`` is registered into
+one copy for each tile (that tile's ``pipe_en``) and two for the top's
+own pipeline, each forced to 0 while the lane is in reset. The copies are
+kept apart in synthesis, so that each is placed next to its loads.
+``tail_q`` holds the last ``NUM_TAPS``-1 samples of the previous valid word
+and tile i's ``x_in`` is its slice of ``{adc_q, tail_q}``.
+
+Overlap exchange
+~~~~~~~~~~~~~~~~
+
+Tile i takes ``ovl_left`` from ``eq_prev`` of tile i-1 and ``ovl_right``
+from ``eq_prev`` of tile i+1. Tile 15 takes ``ovl_right`` from ``eq_now``
+of tile 0, which is the next word's first four samples. Tile 0 takes
+``ovl_left`` from ``wrap_eq``, a register on ``eq_prev`` of tile 15 that
+holds the previous word's last four. ``sym_prev`` is wired the same way,
+from ``sym_last``, with ``wrap_sym`` for tile 0. Both wrap registers are
+gated by ``fill`` as in Valid-word time.
+
+Adaptation
+~~~~~~~~~~
+
+R1 sums the tile statistics in four groups of four tiles, R2 adds the
+groups, and the accumulators A take R2. Each tap accumulator is 17 bits
+(the tap in bits 16:10), the α accumulator 16 bits unsigned (``a`` in bits
+15:10). At an advance, with ``S`` the sum over all sixteen tiles:
+
+.. code-block:: text
+
+   tap_acc[k] = sat17(tap_acc[k] - ((S_tap[k] · 1024) >>> mu_tap))    if fill ≥ 8  and not freeze
+   alpha_acc  = clamp(alpha_acc + ((S_alpha · 1024) >>> mu_alpha), 0, 65535)
+                                                                   if fill ≥ 22 and not freeze
+   err_count  = min(err_count + S_err, 2^32 - 1)                    if fill ≥ 22
+
+A load command sets ``tap_acc[k] = init_tap[k]·1024`` and
+``alpha_acc = init_alpha·1024`` and takes the control fields, in any
+cycle, whether or not the cycle is an advance, and ahead of an update in
+the same cycle. The accumulators drive ``tap_in`` and ``alpha_in`` of all
+sixteen tiles every cycle.
+
+The tap loop runs F, S1, C, R1, R2, A, T, P1, P2 and back to F: an update
+caused by word w's outputs first shapes the FFE output of word w+9, within
+the 11 allowed, and two advances are left in reserve. The α loop runs
+from F through the trellis, SEL2, R1, R2 and A to TL, 22 advances.
+
+Output
+~~~~~~
+
+At an advance with ``fill ≥ 21``, ``out_q`` takes the sixteen ``dec_out``
+words (tile i at bits 8i+7:8i) and ``dec_valid`` is 1 in the next cycle
+only. So word w's decisions leave 22 advances after word w arrives, and
+every valid input word gives exactly one output word once the pipeline is
+full. ``dec_data`` holds its value between outputs.
+
+Fabric domain
+~~~~~~~~~~~~~
+
+The AHB-Lite slave and the register file (``doc/interface.rst``) run on
+``fabric_clk``. Configuration stays in the fabric domain. The lane sees
+only what a command hands over.
+
+Two four-phase handshakes cross to the lane, each a level request and a
+level acknowledge through two-flop synchronizers:
+
+* Command (load, apply, clear). On an accepted command the fabric copies
+  the initial taps, the initial α, the control fields and the command kind
+  into a shadow and raises ``cmd_req``. The lane acts when it sees the
+  request high with its acknowledge low, then raises ``cmd_ack``. The
+  fabric drops the request when it sees the acknowledge, and the lane
+  drops the acknowledge when it sees the request low. The shadow is held
+  from the request to the end of the acknowledge, so later register writes
+  can't change what the lane takes.
+* Snapshot. The lane copies the taps, ``a`` and the error count into
+  snapshot registers when it sees ``snap_req`` high with ``snap_ack`` low,
+  then raises ``snap_ack``. The fabric copies them into its own snapshot
+  registers when it sees the acknowledge, and drops the request. The lane's
+  copies are held until the next request, which can't come before the
+  acknowledge has fallen.
+
+The lane's handshake registers, synchronizers and snapshot registers are
+clocked every cycle, so commands complete while ``adc_valid`` is low.
+
+The lane's reset state is visible to the fabric through a two-flop
+synchronizer (``LANE_RESET`` in STATUS). Nothing in the fabric uses the
+raw pin.
+
+Resets
+------
+
+Each reset pin passes through a two-flop synchronizer in its own domain,
+and all logic uses the synchronized reset. The internal reset asserts
+at the second rising edge after the pin is sampled low and ends at the
+second rising edge after it is sampled high. Datapath registers have no
+reset. Control registers (valid copies, ``fill``, ``tail_q``, ``wrap_eq``,
+``wrap_sym``, accumulators, counter, control fields, handshake registers,
+the AHB response state and the register file) do.
+
+Lane reset alone
+~~~~~~~~~~~~~~~~
+
+* ``adc_valid`` is ignored and ``dec_valid`` stays low while the internal
+  lane reset is asserted. A word with ``adc_valid`` high at the first or
+  second rising edge after the pin is sampled high is ignored, and the
+  first word can be accepted at the third.
+* Taps, α, control fields and the error count return to their reset
+  values, and ``fill`` to 0. Words that had not left are lost.
+* A command that the lane has not yet acknowledged is performed once after
+  the reset ends. A command whose acknowledge the fabric has not yet seen
+  is performed again after the reset ends. A load accepted shortly before
+  a lane reset can therefore leave either the reset values or the loaded
+  ones, and software repeats the load after a lane reset.
+* The fabric refuses new commands with ERROR while ``LANE_RESET`` is 1.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+* The register file, the snapshot registers and the request levels return
+  to their reset values. The shadow is not reset, so a lane that is reading
+  it sees stable data.
+* A command whose request the lane has already seen completes in the lane.
+  One it has not seen is dropped. STATUS shows a command busy until the
+  lane's acknowledge has fallen.
+* The AHB address-phase registers are not reset. A transfer whose address
+  phase falls while the internal fabric reset is asserted is held with
+  ``ahb_hreadyout`` low until the reset ends and then completes normally.
+  With no transfer pending, ``ahb_hreadyout`` is high.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+========================  ====================  =============================================
+reset                     minimum low time      reason
+========================  ====================  =============================================
+``lane_rst_n``            10 ``lane_clk``       2 synchronizer edges and 1 reset edge in the
+                          cycles (10 ns)        lane, and 4 ``fabric_clk`` cycles so that
+                                                the fabric's two-flop copy sees it
+``fabric_rst_n``          4 ``fabric_clk``      2 synchronizer edges and 1 reset edge, with
+                          cycles (10 ns)        one cycle of margin
+========================  ====================  =============================================
+
+Both clocks run during either reset. Both resets together act as each one
+alone. The handshakes then restart from all levels low.
+
+Clock domain crossings
+----------------------
+
+====================  ==================  =============================================
+from                  to                  scheme
+====================  ==================  =============================================
+``cmd_req``           lane                two-flop synchronizer
+shadow                lane                held data, qualified by the synchronized
+                                          ``cmd_req``
+``cmd_ack``           fabric              two-flop synchronizer
+``snap_req``          lane                two-flop synchronizer
+``snap_ack``          fabric              two-flop synchronizer
+lane snapshot         fabric              held data, qualified by the synchronized
+                                          ``snap_ack``
+``lane_rst_n``        fabric              two-flop synchronizer (``LANE_RESET``)
+each reset pin        own domain          two-flop reset synchronizer
+====================  ==================  =============================================
+
+Synchronizers are the ``mlse_sync`` wrapper. Held data paths are bounded
+by ``set_max_delay`` of 1.0 ns with the hold check cut, which is shorter
+than the two synchronizer stages that qualify them.
+
+Scan and clock gating
+---------------------
+
+Clock gates are ASAP7 ``ICGx1`` cells behind the ``mlse_clock_gate``
+wrapper, one for each register group, with the test enable on ``scan_en``.
+Full scan uses ``SDFHx1``, which has only ``QN``, so chains invert between
+flops. Each tile is one chain. Top chain k (0 to 15) runs through tile k and
+a share of the top's lane flops, and chain 16 holds the fabric flops. No
+chain mixes clocks or ends on a synchronizer's first stage. The scan ports
+are in the RTL, with ``scan_out`` tied low, and the flow stitches the
+chains after placement.
+
+Timing budgets
+--------------
+
+* ``lane_clk`` 1.0 ns, setup uncertainty 30 ps, hold 10 ps, 5 % OCV.
+* ``fabric_clk`` 2.5 ns, setup uncertainty 75 ps, hold 10 ps.
+* ADC inputs 450 ps of input delay, decisions 400 ps of output delay, AHB
+  1.25 ns each way, all against the mean clock arrival at the registers.
+  In the shift mode every port has 4.0 ns each way at 100 MHz.
+* Crossings and reset inputs are bounded by ``set_max_delay`` of at most
+  1.0 ns with the hold check cut.
+* Tile ports are budgeted against the tile's own clock pin. Inputs arrive
+  from top registers or neighbour tiles through top wiring, so each input
+  has a maximum delay of 450 ps (the top's route across up to 200 µm and
+  its buffers) and a minimum delay of 110 ps, the hold margin for the
+  difference between tile and top clock arrivals at FF. Outputs have a
+  maximum delay of 450 ps and a minimum of 0.
+* ``pipe_en`` drives the tile's clock gates, whose clock arrives before
+  the flops'. Its replica flop sits at the tile's pin, so its budget is
+  a maximum input delay of 250 ps.
+* SLVT is at most 32 % of the cells at each level, and LVT is the main
+  flavour.
+
+Clock tree
+----------
+
+``lane_clk`` enters at the west end of the spine. A buffered trunk runs
+to the die centre and splits east and west along the spine, with a short
+branch to each tile's clock pin at the middle of its spine edge. The
+top's own flops hang on the same trunk, padded with the trunk's buffer
+type to the arrival of the tile flops.
+
+==================================================  =====
+budget at SS                                          ps
+==================================================  =====
+pin to tile clock pin                                 270
+tile clock pin to flop, through the clock gate        290
+reserve                                                30
+total insertion                                       590
+skew inside a tile                                     40
+spread of tile pin arrivals                            30
+top flops against tile flops                           30
+==================================================  =====
+
+``fabric_clk`` has its own small tree in the spine centre.
+
+Floorplan
+---------
+
+Tiles sit in two rows of eight with a horizontal spine between them. Tiles
+0 to 7 run west to east on the north row and tiles 8 to 15 run east to
+west on the south row, rotated R180 so that their pin edges face the spine.
+Every neighbour pair is adjacent, 7 and 8 at the east end and 15 and 0 at
+the west end. Tiles route on M1 to M5 and the top on M1 to M7, with M8 and
+M9 for power. The tile size follows from its synthesized area at 58 %
+utilization and is recorded, with the die, in the floorplan section of the
+run records.
