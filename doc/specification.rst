@@ -206,6 +206,13 @@ and ``w[8..11]`` from ``ovl_right``. The state is the current symbol b.
 * At the same steps each row also carries the α product of its branch,
   ``q = sgn(w[j-1] - t(b, p*)) · sgn(s(p*))``, coded in 2 bits, and passes
   it on in the same way.
+* Which TL a value uses follows from the stage that computes it. S1 uses
+  TL as it stands before the advance that writes S1. Stage A1 computes step
+  1 and the branch metrics of step 2, and stage Aj (j = 2 to 11) computes
+  the branch metrics of step j+1, each from TL as it stands before the
+  advance that writes that stage. The sign of ``w[j-1] - t(b, p)`` for the
+  α product is computed with the branch metric of the same step and
+  carried with it.
 * SEL takes the minimum of four over ``PM12``. Its row gives the four
   decided symbols and the four α products. ``sym_last`` is the symbol of
   position 4i+3.
