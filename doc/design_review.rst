@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, against the requirements, before
+the RTL was written. Each row below is a failing case that the review
+showed, the fix that the specification now carries, and the test or run
+that covers it. Where the covering test has not run yet, the outcome says
+so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, outcome
+   * - DR1
+     - Lane reset held while valid is low: registers gated by valid get no
+       edge, so the accumulators and counter leave reset with old contents,
+       and a load while valid is low is lost yet acknowledged.
+     - serious
+     - Groups with a reset or a load enable their clock gate on valid OR
+       reset OR load. Handshake registers are clocked every cycle.
+     - Bench ``lane_reset`` (reset with valid held low, outputs and
+       snapshot compared with the model); bench ``adapt`` (load while
+       valid is low); four-state reset simulation. Outcome: pending.
+   * - DR2
+     - After a reset, word 0 uses tail, wrap and accumulator contents from
+       before the reset, so taps and α differ from the model for good.
+     - serious
+     - ``tail_q``, ``wrap_eq``, ``wrap_sym`` reset to zero and the model
+       starts there. The fill count gates the accumulators, the counter,
+       the wrap registers and ``dec_valid``.
+     - Bench ``lane_reset`` and ``workload`` (start-up), first output word
+       compared. Outcome: pending.
+   * - DR3
+     - A one-sided reset clears a toggle and creates or completes a
+       command that nobody issued.
+     - serious
+     - Four-phase handshakes with level request and acknowledge replace the
+       toggles, so a reset of either side only returns its levels to zero,
+       and the outcomes are listed in the interface.
+     - Bench reset runs: each reset alone in every cycle of a command and
+       a snapshot handshake, then an access in the first cycle after each
+       reset. Outcome: pending.
+   * - DR4
+     - ``pipe_en`` registered at tile entry would slip the FFE window at
+       every drop-out. Unregistered, it had no timing budget.
+     - serious
+     - ``pipe_en`` is the one unregistered tile input, from a replica at
+       the tile's pin, with a 250 ps input budget into the clock gates.
+     - Bench ``dropout`` and ``adapt`` with drop-outs; placed timing of the
+       replica to clock gate paths. Outcome: pending.
+   * - DR5
+     - Two add-compare-select steps need about 1.2 ns at SS.
+     - serious
+     - One step a stage, with the next step's branch metrics computed a
+       stage ahead.
+     - Placed timing of the tile at SS with scan flops, clock gates, OCV
+       and uncertainty. Outcome: pending.
+   * - DR6
+     - The FFE in one stage and the 16-level slicer in one stage both
+       exceed the cycle.
+     - moderate
+     - FFE in P1, P2 and F. Slicer in S1 and C. The tap loop is 9 advances.
+     - Model test of the loop latency; placed timing. Outcome: pending.
+   * - DR7
+     - The insertion split gave the tile too little.
+     - moderate
+     - 270 ps top and 290 ps tile, redone from the first tile tree.
+     - Clock latency report at every corner (after clock tree synthesis).
+       Outcome: not run yet.
+   * - DR8
+     - Top flops padded with delay cells drift from the tiles between SS
+       and FF.
+     - moderate
+     - Padding with the trunk's buffer type, 110 ps minimum input delay on
+       the tile's inputs.
+     - Flat hold timing at FF; sign-off clocks check. Outcome: not run yet.
+   * - DR9
+     - Register writes after a load change what the lane takes.
+     - moderate
+     - Fabric-side shadow held until the acknowledge falls.
+     - Bench ``adapt``: load, then writes to every initial value, then a
+       snapshot. Outcome: pending.
+   * - DR10
+     - The first symbol of every tile decodes with the previous word's
+       neighbour symbol.
+     - moderate
+     - NB registers ``sym_prev`` and the own symbols are delayed to match.
+     - Every bench run compares all 64 symbols. Outcome: pending.
+   * - DR11
+     - A zero-wait ERROR is not legal AHB-Lite.
+     - minor
+     - Two-cycle ERROR response.
+     - Bench ``ahb`` and the bench's protocol checks. Outcome: pending.
+   * - DR12
+     - The tile estimate did not sit on the row and site grid.
+     - minor
+     - Tile outline on the grid from the synthesized area.
+     - Floorplan check script in CI. Outcome: pending.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, outcome
+   * - DR13
+     - The slicer guesses the previous symbol from one sample. With α near
+       0.5 several (symbol, previous symbol) pairs share a target, and the
+       α statistic pulls α to a wrong value from most starting points.
+     - serious
+     - The α statistic comes from the trellis decisions, carried by
+       register exchange beside the survivors. The tap statistic keeps the
+       slicer, whose error is the same for pairs with equal targets.
+     - Model tests: α converges from every initial value, and the old
+       slicer statistic is shown to lock away. Outcome: pending.
+   * - DR14
+     - The slicer error count counts ambiguous pairs on a perfect link.
+     - moderate
+     - None yet. The count compares the slicer symbol with the decision,
+       which is ambiguous where targets coincide, so it is a relative link
+       quality figure.
+     - Listed as open.
+   * - DR15
+     - A reset of one side alone replays or loses a load, or blocks loads
+       for good.
+     - serious
+     - Four-phase handshakes, as for DR3. A command in flight at a lane
+       reset is performed after the reset, and never blocks.
+     - Bench reset runs, as for DR3. Outcome: pending.
+   * - DR16
+     - The lane-reset indication, set asynchronously, is used as data by
+       the AHB logic.
+     - serious
+     - It passes a two-flop fabric synchronizer before any use.
+     - Crossings check at sign-off; bench reset runs. Outcome: pending.
+   * - DR17
+     - An AHB access just after fabric reset is answered OKAY and lost.
+     - serious
+     - Address-phase registers are not reset, and a pending transfer is
+       held with ``ahb_hreadyout`` low until the internal reset ends.
+     - Bench ``fabric_reset``: access in the first cycle after the reset.
+       Outcome: pending.
+   * - DR18
+     - Lane handshake registers stop while valid is low, so snapshots
+       hang.
+     - serious
+     - Handshake, synchronizer and snapshot registers are clocked every
+       cycle.
+     - Bench ``adapt``: snapshots and loads in pauses. Outcome: pending.
+   * - DR19
+     - ``wrap_eq`` and ``wrap_sym`` are overwritten by data from before the
+       reset.
+     - serious
+     - The fill count holds them at zero until the first word reaches the
+       stage that they read.
+     - Bench ``lane_reset``: first output words after mid-traffic resets.
+       Outcome: pending.
