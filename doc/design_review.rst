@@ -125,8 +125,14 @@ Second review
      - The α statistic comes from the trellis decisions, carried by
        register exchange beside the survivors. The tap statistic keeps the
        slicer, whose error is the same for pairs with equal targets.
-     - Model tests: α converges from every initial value, and the old
-       slicer statistic is shown to lock away. Outcome: pending.
+     - Model tests: with taps held, a 1+0.25D channel and noise of 3
+       codes, α converges from every start 0 to 63, and the old slicer
+       statistic locks away from starts of 22 and above. Outcome: passed.
+       Still open: at noise of 0.7 codes starts of 43 and above lock at
+       48, and on the long-reach channel with taps adapting, α swings by
+       about 8 codes and leaves a symbol error rate near 1e-3. Slower α
+       steps (``MU_ALPHA`` 8 or 9) let the main tap collapse on some
+       seeds. Listed as a weakness of the adaptation.
    * - DR14
      - The slicer error count counts ambiguous pairs on a perfect link.
      - moderate

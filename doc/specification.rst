@@ -219,11 +219,16 @@ and ``w[8..11]`` from ``ovl_right``. The state is the current symbol b.
 
 The α statistic comes from the trellis and not from the slicer. A slicer
 that sees one sample can't tell ``(b, p)`` pairs apart whose targets
-coincide or nearly do, and with α near 0.5 its choice pulls α towards a
-wrong value from most starting points. The trellis decides over twelve
-samples, and in the model α then converges from every permitted start.
-The α loop is longer than the tap loop (Adaptation), which costs nothing,
-because α does not enter the FFE.
+coincide or nearly do, and its choice pulls α towards a wrong value from
+most starting points. The trellis decides over twelve samples. In the
+model, with the taps held, a 1+0.25D channel and noise of 3 codes, α then
+converges from every start from 0 to 63, while the slicer statistic locks
+away from 16 for starts of 22 and above. At lower noise some starts still
+lock away, and with taps and α adapted together there is no single resting
+point, so α drifts towards whichever split of the post-cursor the taps
+leave. These limits are listed in the design review. The α loop is longer
+than the tap loop (Adaptation), which costs nothing, because α does not
+enter the FFE.
 
 Statistics and decoder (SEL2, NB, DEC)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,228 @@
+Verification plan
+=================
+
+We verify Socotra-MLSE against a bit-exact reference model in Python. The
+model runs the lane in valid-word time, register by register, and writes the
+test cases that the top-level testbench runs. The testbench compares every
+output word, every snapshot of taps, α and error count, and every register
+response with the values in the case. Because the model is written in
+advances, the same case holds for any pattern of ``adc_valid`` gaps, and the
+drop-out run reuses it with random gaps.
+
+Reference model
+---------------
+
+``model/lane_model.py`` holds one ``Lane`` object with every register that
+the specification's pipeline table lists. Each call to ``advance`` computes
+the next value of every stage from the current register values and then
+commits them all, as a clock edge does. In the sixteen tiles these are X, T,
+TL, P1, P2, F, D1, S1, C, W, A1 to A12, SEL, SEL2, NB and DEC, and in the top
+``adc_q``, ``tail_q``, ``wrap_eq``, ``wrap_sym``, R1, R2, the accumulators,
+the error counter, ``out_q`` and ``fill``. So the target levels that each
+stage reads and the gating by ``fill`` follow from the structure and are not
+coded as separate rules. The tiles are held as arrays, and 2,000 words take
+about 1.3 s.
+
+``NUM_TAPS``, the widths and the reset values are parsed from the package
+``mlse_pkg``, so the model follows a change of the tap count. The package's
+fill thresholds are checked against the model's stage numbers.
+
+=======================================================  ==============================================
+call                                                     effect
+=======================================================  ==============================================
+``advance(samples)``                                     one advance with the 64 samples in ``adc_q``;
+                                                         returns the 128-bit output word, or None while
+                                                         ``fill`` < 21
+``lane_reset()``                                         control registers to their reset values;
+                                                         datapath registers keep their contents
+``load(taps, alpha, freeze, mu_tap, mu_alpha)``          LOAD as the lane performs it
+``apply(freeze, mu_tap, mu_alpha)``                      APPLY
+``clear()``                                              CLEAR
+``snapshot()``                                           taps, ``a`` and error count after the last
+                                                         advance
+=======================================================  ==============================================
+
+Commands act between advances. This matches the cases, in which every
+command is written while ``adc_valid`` is low.
+
+Channel model
+-------------
+
+``model/channel.py`` draws random PAM4 data, applies the link partner's
+mod-4 precoder, b[n] = (d[n] − b[n−1]) mod 4, and passes the levels through
+a sampled pulse response. Seeded Gaussian noise is added, and the result is
+rounded and clamped to 7 bits. The gain is 32/3 ADC codes per level step, so
+the reset main tap (48, or 1.5) puts the main cursor on the target grid of 16
+per step. The main cursor sits at tap 1, so output symbol n carries data
+symbol n − 1.
+
+===========  ==========================================  ========================
+channel      pulse response (precursor first)            used in
+===========  ==========================================  ========================
+short reach  −0.05, 1.0, 0.25, 0.08, 0.03                 workload and most cases
+long reach   −0.06, 1.0, 0.5, 0.16, 0.06, 0.02            dropout, saturate
+===========  ==========================================  ========================
+
+Case format
+-----------
+
+Each case is a folder ``tests/cases/<name>/`` with ``script.txt``, the
+stimulus, and ``expect.txt``, the expected output words. There is one
+command a line, tokens are separated by one space, and hex numbers have no
+prefix. The folders are written by ``python3 model/make_cases.py`` with fixed
+seeds and are never edited by hand.
+
+=================================  ==========================================================
+script line                        action of the testbench
+=================================  ==========================================================
+``W <112 hex digits>``             present the word with ``adc_valid`` high in the next valid
+                                   slot (the drop-out run may insert gaps before it)
+``G <n>``                          hold ``adc_valid`` low for n ``lane_clk`` cycles
+``AW <addr> <data> <r>``           one 32-bit NONSEQ write, expecting response r (0 OKAY,
+                                   1 ERROR)
+``AR <addr> <data> <mask> <r>``    one 32-bit NONSEQ read, with r = 0 checking
+                                   ``hrdata & mask == data``
+``WB``                             hold ``adc_valid`` low and poll STATUS until bits 1:0 are 0,
+                                   failing on a timeout
+``LR <n>``                         ``lane_rst_n`` low for n ``lane_clk`` cycles, then high
+``FR <n>``                         ``fabric_rst_n`` low for n ``fabric_clk`` cycles, then high
+``E``                              hold ``adc_valid`` low, wait for the last outputs, check
+                                   the last epoch
+=================================  ==========================================================
+
+``expect.txt`` holds ``D <32 hex digits>`` lines, the expected ``dec_data``
+words in order, and one ``R <min>`` line at the end of each epoch. An epoch
+ends at each ``LR`` and at ``E``. In an epoch the testbench must see at
+least min outputs and at most as many as there are ``D`` lines, each equal
+to the next ``D`` line.
+
+* An epoch with N words gives exactly N − 21 outputs, and ``R`` is N − 21.
+* Words with ``adc_valid`` high at the first two edges after ``lane_rst_n``
+  falls are still taken. Their two advances can push out two more outputs,
+  whose values depend only on earlier words, so an epoch that ends at ``LR``
+  lists N − 19 ``D`` lines. The epoch that ends at ``E`` lists N − 21.
+* ``LR`` covers the edges at which words are ignored after the release
+  (interface, section Reset). The first ``W`` after ``LR`` is meant for the
+  first edge at which a word is taken again.
+* Commands to COMMAND are written only while ``adc_valid`` is low and are
+  followed by ``WB`` before the next word, so the advance at which they act
+  is known. After a lane reset the script waits at least 32 ``lane_clk``
+  cycles before a command, so that ``LANE_RESET`` has fallen.
+* In ``both_reset`` the ``LR`` and ``FR`` lines that follow each other are
+  meant to overlap.
+
+The format can't express an illegal ``ahb_hsize``, IDLE and BUSY transfers,
+transfers during a reset, or resets in each cycle of a handshake. The
+testbench covers these with its own checks against the table "Requests that
+meet" in the interface and then restores a known state before the next
+scripted check.
+
+Cases
+-----
+
+============  =====  ==================================================================
+case          words  what it shows
+============  =====  ==================================================================
+workload      2000   sustained traffic with adaptation from the reset values, snapshot
+                     at the end; the testbench prints ``FIGURE symbols_per_cycle``
+dropout       1600   long-reach channel with α moving between about 25 and 40, so the
+                     targets change while words are in the trellis; run with random
+                     drop-outs, at least one per hundred cycles, with bursts
+adapt         400    FREEZE by APPLY, LOAD in a pause, writes to every initial value right
+                     after LOAD, new step sizes, CLEAR, snapshot after each
+saturate      342    FFE output clamped at 127 and −128, tap and α accumulators at both
+                     limits with steps of 1 (``MU_TAP`` and ``MU_ALPHA`` 0)
+ahb           64     reset values, write and read back, misaligned, unmapped and read-only
+                     accesses, COMMAND with 0 or 2 bits, commands refused while busy, a
+                     snapshot beside a load
+lane_reset    460    lane resets at start-up, in mid-traffic, with ``adc_valid`` held low
+                     and shortly after the pipeline has filled, each followed by traffic
+                     and a snapshot of the reset values
+fabric_reset  340    fabric resets in mid-traffic with an access right after, registers
+                     back at reset values, lane unaffected, LOAD of the reset values
+both_reset    300    both resets together after adaptation, then traffic from reset
+============  =====  ==================================================================
+
+The generator checks its own cases as it writes them. ``saturate`` fails
+to generate unless every limit is reached, and no case can place a command
+while a word may be in flight or while ``LANE_RESET`` may be set.
+
+Model tests
+-----------
+
+``python3 -m pytest model/test_lane_model.py`` runs the model's own tests
+in under 30 s on two cores.
+
+==========================================  ============================================================
+test                                        checks
+==========================================  ============================================================
+round half up, modulo compare, minimum of   arithmetic of the specification on edge values and random
+four, target range                          values, ties going to the lower index, ``|t| ≤ 95``
+package thresholds                          ``FILL_*`` in the package equal the model's stage numbers
+frozen pipeline                             with adaptation frozen, 40 words match a direct computation
+                                            of FFE, windowed trellis and decoder, word by word
+random datapath start                       datapath registers at random values, before start-up and
+                                            before a lane reset in mid-traffic, change no output,
+                                            tap, α or count
+late words                                  the two words taken after ``lane_rst_n`` falls don't
+                                            change the outputs they push out
+tap loop latency                            a change of one word's tap statistics in C first changes
+                                            the FFE output of the word 9 advances later (limit 11)
+α convergence                               from every start ``a`` = 0 to 63, α reaches the channel's
+                                            own value
+old-plan slicer statistic                   the statistic of the original plan locks away from the
+                                            channel's α from some starts
+decoding                                    on the short-reach channel, the decisions equal the sent
+                                            data from word 300 on
+generated cases                             the committed cases equal a fresh run of the generator,
+                                            every line parses, epochs have the stated counts, and a
+                                            replay of each script through a fresh model reproduces
+                                            every ``D`` line and snapshot read
+==========================================  ============================================================
+
+For the α tests the channel is exactly 1 + 0.25D at the gain above, and the
+taps are held at the reset values (tap 1 = 48), which equalize it exactly.
+The taps are held by rewriting the tap accumulators after every advance.
+The noise is σ = 3 ADC codes and ``MU_ALPHA`` is 6. The old plan's statistic
+takes the least error over the sixteen (b, p) pairs and the product
+sgn(e)·sgn(s(p)), with no loop delay.
+
+Results
+-------
+
+Workload case, short-reach channel, σ = 0.7 ADC codes, reset values:
+
+======  =========================================  ==  ===========
+words   taps 0 to 9                                a   error count
+======  =========================================  ==  ===========
+100     1, 47, −3, −3, 0, 0, −1, −1, 0, 0          12  147
+250     2, 46, −12, −1, −1, 1, 1, 0, 0, 0          0   193
+500     2, 47, −11, −1, 0, 0, 0, 0, 0, 0           2   193
+2000    2, 46, −12, −1, 0, 1, 0, 1, 0, 0           0   193
+======  =========================================  ==  ===========
+
+The last decision error is in output word 186, and none follow. With the
+channel's α of 0.25 the taps take over the post-cursor and α settles near 0.
+
+In the α test the mean of the last 128 words lies between 15.75 and 15.98
+from every start, and every value between 13 and 19. The old-plan statistic
+reaches 16 from starts 0 to 21 but locks at 23, 41 or 46 from starts 22 to
+63.
+
+We found that the trellis statistic converges from every start only with
+enough noise. At lower noise some starts lock about 0.5 away from the
+channel's α, or stay in the dead zone at ``a`` = 0, where the targets no
+longer depend on the previous symbol. After 600 words with the taps held:
+
+=========  ==========  ===========================  ==============
+channel α  σ (codes)   starts that do not converge  where they end
+=========  ==========  ===========================  ==============
+0.25       0.7         43 to 63                     48
+0.5        0.7         0 to 3, 63                   0 to 6, 63
+0.5        3.0         60 to 63                     63
+0.75       3.0         none
+=========  ==========  ===========================  ==============
+
+With ``MU_ALPHA`` at 6 the 22-advance α loop overshoots, and on channels
+with a post-cursor of 0.35 or more α swings by about ±8 codes. A step of
+2^−8 removed the swing in our runs.

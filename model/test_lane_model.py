@@ -1,0 +1,331 @@
+import copy
+import re
+import sys
+from multiprocessing import Pool
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import make_cases  # noqa: E402
+from channel import DELAY, GAIN, SHORT_REACH, Channel  # noqa: E402
+from lane_model import (EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_TAPS, LEVEL_SIGN, NUM_TAPS, PACKAGE, STAGE,  # noqa: E402
+                        WORD_SAMPLES, Lane, metric_less, min_of_four, pack_symbols, round_saturate,
+                        targets, unpack_samples, unpack_symbols, unsigned_less)
+
+
+# ARITHMETIC
+
+def test_round_half_up_and_clamp():
+    cases = {0: 0, 15: 0, 16: 1, 47: 1, 48: 2, -16: 0, -17: -1, -48: -1, -49: -2,
+             127 * 32 - 17: 126, 127 * 32 - 16: 127, 40960: EQ_MAX, -128 * 32 - 16: EQ_MIN,
+             -128 * 32 - 17: EQ_MIN, -40960: EQ_MIN}
+    for total, expected in cases.items():
+        assert round_saturate(total) == expected, total
+
+
+def test_modulo_compare():
+    assert metric_less(511, 0)
+    assert not metric_less(0, 511)
+    assert metric_less(250, 260)
+    assert not metric_less(7, 7)
+    generator = np.random.default_rng(1)
+    base = generator.integers(0, 100_000, 5000)
+    spread = generator.integers(-255, 256, 5000)
+    assert np.array_equal(metric_less(base % 512, (base + spread) % 512), spread > 0)
+
+
+def test_minimum_of_four_tie_order():
+    assert min_of_four([5, 5, 5, 5], unsigned_less) == 0
+    assert min_of_four([5, 3, 3, 5], unsigned_less) == 1
+    assert min_of_four([5, 4, 3, 3], unsigned_less) == 2
+    assert min_of_four([9, 9, 9, 1], unsigned_less) == 3
+    assert min_of_four([2, 1, 1, 2], unsigned_less) == 1
+    assert min_of_four([510, 2, 511, 509], metric_less) == 3
+    generator = np.random.default_rng(2)
+    values = generator.integers(0, 4, (2000, 4))
+    assert np.array_equal(min_of_four(values, unsigned_less), np.argmin(values, axis=1))
+
+
+def test_target_range():
+    table = targets(np.arange(64))
+    assert np.abs(table).max() == 95
+    assert table[63, 3, 3] == 95 and table[63, 0, 0] == -95
+    assert np.array_equal(targets(0), np.repeat(16 * np.array([-3, -1, 1, 3])[:, None], 4, axis=1))
+
+
+def test_package_fill_thresholds_match_stages():
+    assert PACKAGE["FILL_WRAP_EQ"] == STAGE["D1"]
+    assert PACKAGE["FILL_TAPS"] == STAGE["R2_TAP"]
+    assert PACKAGE["FILL_WRAP_SYM"] == STAGE["SEL"]
+    assert PACKAGE["FILL_OUTPUT"] == STAGE["DEC"]
+    assert PACKAGE["FILL_ALPHA"] == STAGE["R2_ALPHA"]
+    assert len(INIT_TAPS) == NUM_TAPS
+
+
+# DIRECT COMPUTATION WITH FROZEN ADAPTATION
+
+def direct_window(window, alpha):
+    table = targets(alpha)
+
+    def branch(sample, b, p):
+        return min(abs(sample - int(table[b, p])), 127)
+
+    metric = [min(branch(window[0], b, p) for p in range(4)) for b in range(4)]
+    rows = [[0] * 4 for _ in range(4)]
+    for step in range(2, 13):
+        new_metric, new_rows = [], []
+        for b in range(4):
+            candidates = [(metric[p] + branch(window[step - 1], b, p)) % 512 for p in range(4)]
+            winner = int(min_of_four(candidates, metric_less))
+            row = list(rows[winner])
+            if 5 <= step <= 8:
+                row[step - 5] = b
+            new_metric.append(candidates[winner])
+            new_rows.append(row)
+        metric, rows = new_metric, new_rows
+    return rows[int(min_of_four(metric, metric_less))]
+
+
+def test_frozen_pipeline_matches_direct_computation():
+    words = Channel(7, SHORT_REACH, noise=2.0).words(40)
+    taps = [3, 40, -9, 2, -1, 1, 0, -2, 1, -1][:NUM_TAPS] + [0] * max(0, NUM_TAPS - 10)
+    alpha = 37
+    lane = Lane()
+    lane.load(taps, alpha, True, 7, 6)
+    outputs = [output for output in map(lane.advance, words) if output is not None]
+
+    stream = np.concatenate([np.zeros(NUM_TAPS - 1, dtype=np.int64), words.ravel()])
+    equalized = [int(round_saturate(sum(taps[k] * int(stream[n + NUM_TAPS - 1 - k]) for k in range(NUM_TAPS))))
+                 for n in range(words.size)]
+    padded = [0] * 4 + equalized
+    previous = 0
+    for w, output in enumerate(outputs):
+        decided = []
+        for i in range(16):
+            decided += direct_window(padded[64 * w + 4 * i:64 * w + 4 * i + 12], alpha)
+        codes = []
+        for symbol in decided:
+            codes.append([0, 1, 3, 2][(symbol + previous) % 4])
+            previous = symbol
+        assert output == pack_symbols(codes), w
+    assert len(outputs) == len(words) - 21
+
+
+# START STATE
+
+def run_lane(lane, words, resets=()):
+    trace = []
+    for w, word in enumerate(words):
+        if w in resets:
+            lane.lane_reset()
+        trace.append((lane.advance(word), lane.snapshot()))
+    return trace
+
+
+def test_random_datapath_start_changes_nothing():
+    words = Channel(8, SHORT_REACH, noise=1.0).words(140)
+    reference = Lane()
+    reference.apply(False, 4, 3)
+    expected = run_lane(reference, words, resets=(70,))
+    for seed in range(3):
+        lane = Lane()
+        lane.randomize_datapath(np.random.default_rng(seed))
+        lane.lane_reset()
+        lane.apply(False, 4, 3)
+        first = run_lane(lane, words[:70])
+        lane.randomize_datapath(np.random.default_rng(seed + 100))
+        second = run_lane(lane, words[70:], resets=(0,))
+        assert first + second == expected
+
+
+def test_late_words_change_no_output():
+    lane = Lane()
+    run_lane(lane, Channel(9, SHORT_REACH).words(60))
+    generator = np.random.default_rng(3)
+    results = set()
+    for _ in range(3):
+        late = copy.deepcopy(lane)
+        results.add(tuple(late.advance(generator.integers(-64, 64, WORD_SAMPLES)) for _ in range(2)))
+    assert len(results) == 1
+
+
+# ADAPTATION LOOPS
+
+def test_tap_loop_latency():
+    words = Channel(10, SHORT_REACH).words(60)
+    lane = Lane()
+    lane.apply(False, 0, 6)
+    run_lane(lane, words[:30])
+    perturbed = copy.deepcopy(lane)
+    perturbed.c_stat[:, 1] = -4 if lane.c_stat[0, 1] > 0 else 4
+    source = 30 - STAGE["C"]
+    latency = None
+    for advances in range(31, 61):
+        lane.advance(words[advances - 1])
+        perturbed.advance(words[advances - 1])
+        if not np.array_equal(lane.f_eq, perturbed.f_eq):
+            latency = advances - STAGE["F"] - source
+            break
+    assert latency == 9
+    assert latency <= 11
+
+
+def channel_alpha(start, words=400, noise=3.0, true_alpha=16):
+    # Channel exactly 1 + alpha D with the reset taps as its ideal FFE, taps held.
+    channel = Channel(11, (0.0, 1.0, true_alpha / 64), noise=noise, gain=GAIN)
+    lane = Lane()
+    lane.load(INIT_TAPS, start, False, 7, 6)
+    held = list(lane.tap_accumulator)
+    trace = []
+    for word in channel.words(words):
+        lane.advance(word)
+        lane.tap_accumulator = list(held)
+        trace.append(lane.snapshot()[1])
+    return trace
+
+
+def test_alpha_converges_from_every_start():
+    with Pool(2) as pool:
+        traces = pool.map(channel_alpha, range(64))
+    for start, trace in enumerate(traces):
+        settled = np.array(trace[-128:])
+        assert abs(settled.mean() - 16) <= 1, start
+        assert np.abs(settled - 16).max() <= 4, start
+
+
+def old_plan_alpha(start, words=400, noise=3.0, true_alpha=16):
+    # Statistic of the old plan without any loop delay, which only helps it.
+    channel = Channel(11, (0.0, 1.0, true_alpha / 64), noise=noise, gain=GAIN)
+    samples = channel.words(words).ravel()
+    equalized = round_saturate(np.convolve(samples, INIT_TAPS)[:samples.size]).reshape(words, WORD_SAMPLES)
+    accumulator = start << 10
+    for y in equalized:
+        error = y[:, None, None] - targets(accumulator >> 10)[None]
+        per_previous = np.swapaxes(error, 1, 2)
+        nearest = min_of_four(np.abs(per_previous), unsigned_less)
+        chosen = np.take_along_axis(per_previous, nearest[..., None], axis=-1)[..., 0]
+        previous = min_of_four(np.abs(chosen), unsigned_less)
+        product = np.sign(chosen[np.arange(WORD_SAMPLES), previous]) * LEVEL_SIGN[previous]
+        accumulator = min(max(accumulator + ((int(product.sum()) << 10) >> 6), 0), 65535)
+    return accumulator >> 10
+
+
+def test_old_plan_slicer_statistic_locks_away():
+    finals = [old_plan_alpha(start) for start in range(0, 64, 3)]
+    assert max(abs(final - 16) for final in finals) >= 8
+
+
+def test_channel_decodes_after_convergence():
+    channel = Channel(12, SHORT_REACH, noise=0.7)
+    words = channel.words(600)
+    lane = Lane()
+    outputs = [output for output in map(lane.advance, words) if output is not None]
+    for w in range(300, len(outputs)):
+        decided = np.array(unpack_symbols(outputs[w]))
+        assert np.array_equal(decided, channel.gray(WORD_SAMPLES * w - DELAY, WORD_SAMPLES)), w
+
+
+# GENERATED CASES
+
+def read_case(folder):
+    script = (folder / "script.txt").read_text().split("\n")
+    expect = (folder / "expect.txt").read_text().split("\n")
+    assert script[-1] == "" and expect[-1] == ""
+    return script[:-1], expect[:-1]
+
+
+def test_generated_cases_parse(tmp_path):
+    make_cases.write_cases(tmp_path)
+    committed = make_cases.CASES_PATH
+    patterns = {"W": r"W [0-9a-f]{112}", "G": r"G [1-9][0-9]*", "AW": r"AW [0-9a-f]{3} [0-9a-f]{8} [01]",
+                "AR": r"AR [0-9a-f]{3} [0-9a-f]{8} [0-9a-f]{8} [01]", "WB": r"WB", "LR": r"LR [1-9][0-9]*",
+                "FR": r"FR [1-9][0-9]*", "E": r"E"}
+    for make in make_cases.CASES:
+        name = make.__name__
+        script, expect = read_case(tmp_path / name)
+        assert (script, expect) == read_case(committed / name), f"{name} is not up to date"
+        assert script[-1] == "E" and script.count("E") == 1
+        epochs, words, pausing = [], 0, True
+        for line in script:
+            kind = line.split(" ")[0]
+            assert re.fullmatch(patterns[kind], line), line
+            if kind == "W":
+                words += 1
+                pausing = False
+            elif kind in ("G", "WB"):
+                pausing = True
+            elif kind == "AW" and line.startswith("AW 008"):
+                assert pausing, f"{name}: command right after a word"
+            elif kind in ("LR", "E"):
+                epochs.append((words, 2 if kind == "LR" else 0))
+                words = 0
+        blocks, lines = [], []
+        for line in expect:
+            if line.startswith("R "):
+                blocks.append((len(lines), int(line[2:])))
+                lines = []
+            else:
+                assert re.fullmatch(r"D [0-9a-f]{32}", line), line
+                lines.append(line)
+        assert not lines
+        assert blocks == [(max(0, n + late - 21), max(0, n - 21)) for n, late in epochs], name
+
+
+def replay(folder):
+    script, expect = read_case(folder)
+    lane = Lane()
+    epochs = [[]]
+    registers = {}
+    snapshot = pending = None
+    for line in script:
+        kind, *fields = line.split(" ")
+        if kind == "W":
+            output = lane.advance(unpack_samples(int(fields[0], 16)))
+            if output is not None:
+                epochs[-1].append(output)
+        elif kind == "AW" and fields[2] == "0":
+            registers[int(fields[0], 16)] = int(fields[1], 16)
+            if fields[0] == "008":
+                ctrl = registers.get(0x004, make_cases.CTRL_RESET)
+                control = (ctrl & 1, ctrl >> 4 & 0xF, ctrl >> 8 & 0xF)
+                command = int(fields[1], 16)
+                if command == make_cases.LOAD:
+                    taps = [make_cases.signed7(registers.get(0x100 + 4 * k, INIT_TAPS[k])) for k in range(NUM_TAPS)]
+                    lane.load(taps, registers.get(0x010, INIT_ALPHA), *control)
+                elif command == make_cases.APPLY:
+                    lane.apply(*control)
+                elif command == make_cases.CLEAR:
+                    lane.clear()
+                elif command == make_cases.SNAPSHOT:
+                    pending = lane.snapshot()
+        elif kind == "WB" and pending is not None:
+            snapshot, pending = pending, None
+        elif kind == "AR" and fields[3] == "0" and snapshot is not None:
+            address, data, mask = (int(field, 16) for field in fields[:3])
+            taps, alpha, count = snapshot
+            values = {0x014: alpha, 0x018: count, **{0x200 + 4 * k: tap & 0xFFFF_FFFF for k, tap in enumerate(taps)}}
+            if address in values:
+                assert values[address] & mask == data, line
+        elif kind == "FR":
+            registers, snapshot = {}, None
+        elif kind == "LR":
+            late = copy.deepcopy(lane)
+            epochs[-1] += [output for output in (late.advance([0] * WORD_SAMPLES) for _ in range(2))
+                            if output is not None]
+            lane.lane_reset()
+            epochs.append([])
+    expected = [[]]
+    for line in expect:
+        if line.startswith("D "):
+            expected[-1].append(int(line[2:], 16))
+        else:
+            expected.append([])
+    assert epochs == expected[:-1]
+
+
+@pytest.mark.parametrize("name", [make.__name__ for make in make_cases.CASES])
+def test_generated_cases_replay(name):
+    replay(make_cases.CASES_PATH / name)
