@@ -1,7 +1,7 @@
 // Sizes and reset values shared by the tile and the top.
 package mlse_pkg;
 
-  localparam int NUM_TAPS = 10;
+  localparam int NUM_TAPS = 8;
   localparam int NUM_TILES = 16;
   localparam int WORD_SAMPLES = 64;
   localparam int TILE_POSITIONS = 4;
