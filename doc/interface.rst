@@ -107,9 +107,17 @@ Responses
 ~~~~~~~~~
 
 A transfer is NONSEQ or SEQ with ``ahb_hsel`` and ``ahb_hready`` high.
-OKAY has zero wait states. ERROR takes two cycles: ``ahb_hresp`` is 1 in
-both, ``ahb_hreadyout`` is 0 in the first and 1 in the second. A transfer
-that gets ERROR has no effect. ERROR is given for:
+OKAY has zero wait states, except for a write to ``COMMAND``. ERROR takes
+two cycles: ``ahb_hresp`` is 1 in both, ``ahb_hreadyout`` is 0 in the first
+and 1 in the second. A transfer that gets ERROR has no effect.
+
+A write to ``COMMAND`` always takes one wait state (``ahb_hreadyout`` 0,
+``ahb_hresp`` 0) before its OKAY or its two ERROR cycles. Its outcome
+depends on the written data, which arrives in the data phase, and deciding
+it in the same cycle would put an input-to-output path through the slave
+within one ``fabric_clk`` period next to 1.25 ns of budget on each side.
+
+ERROR is given for:
 
 * ``ahb_hsize`` other than 32 bits, or ``ahb_haddr[1:0]`` not zero;
 * an address not in the table, including taps at or beyond ``NUM_TAPS``;

@@ -1,0 +1,37 @@
+include = "signoff/mlse_tile.limits.toml"
+design = "designs/mlse_tile.json"
+patience = 4
+
+[files]
+synth = "build/mlse_tile/synth.v"
+odb = "build/mlse_tile/final.odb"
+gds = "build/mlse_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_tile.sdc"]
+
+# Tile ports are timed against the tile's own clock pin. Inputs come from top
+# registers or neighbour tiles through the top's wiring, and the minimum of
+# 110 ps carries the hold margin between top and tile clock arrivals at FF.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.11, 0.45]
+output_ns = [0.0, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chain is stitched after placement"
