@@ -47,7 +47,7 @@ output word. Word w's output appears with ``dec_valid`` high in the cycle
 after the 22nd advance counted from the advance that took word w into the
 tiles (an advance is a cycle whose registered valid is 1), so with
 ``adc_valid`` held high the decisions of the word taken at edge E appear
-in the cycle after edge E+23. The first 21 words after a reset give their
+in the cycle after edge E+22. The first 21 words after a reset give their
 outputs as words 0 to 20 once 21 more words have arrived, and no output
 is produced for pipeline contents from before the reset. Throughput is 64
 symbols for every valid input word.
@@ -99,8 +99,9 @@ A write to ``COMMAND`` with exactly one bit set issues that command.
 
 ``LOAD``, ``APPLY`` and ``CLEAR`` share one handshake, and ``SNAPSHOT`` has
 its own. ``CMD_BUSY`` or ``SNAP_BUSY`` is 1 from the accepted write until
-the lane's acknowledge has fallen again, about 10 ``fabric_clk`` cycles
-with both clocks running. ``FREEZE`` stops the tap and α updates, not the
+the lane's acknowledge has fallen again, about 8 ``fabric_clk`` cycles
+with both clocks running and never less than 5, because the request and
+the acknowledge each pass two synchronizer stages twice. ``FREEZE`` stops the tap and α updates, not the
 error count.
 
 Responses
@@ -167,7 +168,10 @@ Reset
 
 Resets are described in the specification. Each is held low for at least
 10 ns (10 ``lane_clk`` cycles, 4 ``fabric_clk`` cycles) with both clocks
-running. The internal lane reset is asserted from the second rising edge
-after the edge that samples ``lane_rst_n`` low, so ``dec_valid`` is 0 from
-the third edge on, and words taken at the first two edges are lost with the
-rest of the pipeline.
+running. Edges are counted from the first rising edge that samples the
+pin low, or high, as edge 1. After ``lane_rst_n`` falls, ``dec_valid`` is 0
+from edge 3 on, and words taken at edges 1 and 2 are lost with the rest of
+the pipeline. After it rises, words at edges 1 and 2 are ignored and edge 3
+can take the first word. A transfer whose address phase falls between edge
+3 after ``fabric_rst_n`` falls and edge 2 after it rises is held with
+``ahb_hreadyout`` low and completes after edge 3.

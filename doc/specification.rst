@@ -372,9 +372,11 @@ Resets
 ------
 
 Each reset pin passes through a two-flop synchronizer in its own domain,
-and all logic uses the synchronized reset. The internal reset asserts
-at the second rising edge after the pin is sampled low and ends at the
-second rising edge after it is sampled high. Datapath registers have no
+and all logic uses the synchronized reset. Counting the first rising edge
+that samples the pin low as edge 1, the synchronized reset is 1 after edge
+2, so registers take their reset values at edge 3. Counting the first edge
+that samples the pin high as edge 1 in the same way, edge 3 is the first at
+which registers leave reset. Datapath registers have no
 reset. Control registers (valid copies, ``fill``, ``tail_q``, ``wrap_eq``,
 ``wrap_sym``, accumulators, counter, control fields, handshake registers,
 the AHB response state and the register file) do.
@@ -383,9 +385,10 @@ Lane reset alone
 ~~~~~~~~~~~~~~~~
 
 * ``adc_valid`` is ignored and ``dec_valid`` stays low while the internal
-  lane reset is asserted. A word with ``adc_valid`` high at the first or
-  second rising edge after the pin is sampled high is ignored, and the
-  first word can be accepted at the third.
+  lane reset is asserted. On release, words at edges 1 and 2 are ignored
+  and the first word can be taken at edge 3. After the pin falls, words at
+  edges 1 and 2 are still taken, and ``dec_valid`` is 0 from edge 3 on.
+  ``out_q`` can take one more word at edge 3 while ``dec_valid`` falls.
 * Taps, α, control fields and the error count return to their reset
   values, and ``fill`` to 0. Words that had not left are lost.
 * A command that the lane has not yet acknowledged is performed once after
