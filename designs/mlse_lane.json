@@ -69,7 +69,8 @@
       "+test=ahb",
       "+test=lane_reset",
       "+test=fabric_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=random"
     ]
   },
   "macros": [

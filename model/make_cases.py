@@ -539,7 +539,29 @@ def both_reset():
     return case
 
 
-CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset]
+def random_data():
+    case = Case("random")
+    generator = np.random.default_rng(808)
+
+    # random taps, frozen, uniform samples
+    for _ in range(4):
+        taps = [int(tap) for tap in generator.integers(-64, 64, NUM_TAPS)]
+        alpha = int(generator.integers(0, 64))
+        case.load(taps, alpha, True, 7, 6)
+        case.words(generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, (60, WORD_SAMPLES)))
+        case.check_snapshot()
+
+    # small taps, so that y sweeps every slicer interval and the trellis sees near ties
+    for _ in range(2):
+        taps = [int(tap) for tap in generator.integers(-12, 13, NUM_TAPS)]
+        taps[1] = int(generator.integers(20, 40))
+        case.load(taps, int(generator.integers(0, 64)), False, 4, 3)
+        case.words(generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, (80, WORD_SAMPLES)))
+        case.check_snapshot()
+    return case
+
+
+CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_data]
 
 README = """\
 Test cases
@@ -577,6 +599,7 @@ PURPOSE = {
     "lane_reset": "lane resets at start-up, in mid-traffic and with valid held low, each followed by traffic",
     "fabric_reset": "fabric resets in mid-traffic with an access right after, lane unaffected",
     "both_reset": "both resets together after adaptation, then traffic from the reset values",
+    "random": "uniform random samples with random frozen taps and with small adapting taps, for every slicer and compare outcome",
 }
 
 
