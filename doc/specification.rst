@@ -476,8 +476,10 @@ Timing budgets
   from top registers or neighbour tiles through top wiring, so each input
   has a maximum delay of 450 ps (the top's route across up to 200 µm and
   its buffers) and a minimum delay of 110 ps, the hold margin for the
-  difference between tile and top clock arrivals at FF. Outputs have a
-  maximum delay of 450 ps and a minimum of 0.
+  difference between tile and top clock arrivals at FF. Outputs leave from
+  registers and have a maximum delay of 800 ps, so they reach the pin 200
+  ps after the clock. A tile-to-tile path then has 250 ps of top wiring
+  between the two tile budgets.
 * ``pipe_en`` drives the tile's clock gates, whose clock arrives before
   the flops'. Its replica flop sits at the tile's pin, so its budget is
   a maximum input delay of 250 ps.

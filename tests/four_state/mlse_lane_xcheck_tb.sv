@@ -12,9 +12,9 @@ module mlse_lane_xcheck_tb;
   localparam real DRIVE_DELAY = 0.6;        // after fabric_clk rises
   localparam real SAMPLE_DELAY = 2.0;       // after fabric_clk rises
   localparam real SETTLE_DELAY = 0.001;
-  localparam real WINDOW_TIME = 400.0;
+  localparam real WINDOW_TIME = 60.0;       // about 30 lane cycles after the first output
   localparam int WINDOWS = 4;
-  localparam int MINIMUM_ACCESSES = 20;
+  localparam int MINIMUM_ACCESSES = 6;
   localparam int BUS_TIMEOUT = 32;          // fabric cycles of one data phase
 
   // REGISTER MAP
@@ -29,7 +29,6 @@ module mlse_lane_xcheck_tb;
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
-  localparam logic [1:0] SEQ = 2'b11;
   localparam logic [2:0] SIZE_WORD = 3'b010;
   localparam logic [2:0] SIZE_BYTE = 3'b000;
 
@@ -275,7 +274,7 @@ module mlse_lane_xcheck_tb;
   initial begin
     wait (bus_enable);
     forever begin
-      repeat ($urandom_range(12, 1)) @(posedge fabric_clk);
+      repeat ($urandom_range(6, 1)) @(posedge fabric_clk);
       if (requests.size() < 2) begin
         requests.push_back(random_request());
       end

@@ -1,0 +1,134 @@
+THREADS ?= 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STAGE := sh flow/stage.sh
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+RTL := rtl/mlse_pkg.sv $(filter-out rtl/mlse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+LEVEL_tile := mlse_tile
+LEVEL_lane := mlse_lane
+SDC_tile := constraints/mlse_tile.sdc
+SDC_lane := constraints/mlse_lane.sdc
+CONFIG_tile := flow/config/asap7.tcl flow/config/mlse_tile.tcl
+CONFIG_lane := flow/config/asap7.tcl flow/config/mlse_lane.tcl
+STAGE_CONFIG_tile := $(CONFIG_tile) flow/config/mlse_tile_floorplan.tcl
+STAGE_CONFIG_lane := $(CONFIG_lane) flow/config/mlse_lane_floorplan.tcl
+
+# The top places the tile from its abstract and times it from its Liberty.
+TILE_VIEWS := build/mlse_tile/mlse_tile.lef $(foreach corner,SS TT FF,build/mlse_tile/mlse_tile_$(corner).lib)
+VIEWS_tile :=
+VIEWS_lane := $(TILE_VIEWS)
+
+.PHONY: all tile lane kit clean-tile clean-lane tile-views
+.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts route finish,$(level)-$(stage)))
+
+all: lane
+
+tile: tile-finish
+lane: lane-finish
+
+# KIT
+# Gzipped Liberty is unpacked at run time, never kept in the repository.
+KIT_ARCHIVES := $(wildcard $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_*_nldm_*.lib.gz))
+
+kit: $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,build/kit/%,$(KIT_ARCHIVES))
+
+build/kit/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< >$@.part
+	mv $@.part $@
+
+# SYNTHESIS
+tile-synth lane-synth: %-synth: kit
+	@$(STAGE) $(LEVEL_$*) synth build/$(LEVEL_$*)/synth.v \
+	  flow/synth.tcl $(CONFIG_$*) $(RTL) -- \
+	  env RTL_FILES="$(RTL)" yosys -c flow/synth.tcl
+	@tclsh flow/vt_share.tcl build/$(LEVEL_$*)/synth.v | tee build/$(LEVEL_$*)/vt_share.txt
+
+# FLOORPLAN
+lane-floorplan: tile-views
+
+tile-floorplan lane-floorplan: %-floorplan: %-synth
+	@$(STAGE) $(LEVEL_$*) floorplan build/$(LEVEL_$*)/2_floorplan.odb \
+	  flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(STAGE_CONFIG_$*) $(SDC_$*) \
+	  build/$(LEVEL_$*)/synth.v $(VIEWS_$*) -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+# POWER GRID
+tile-pdn lane-pdn: %-pdn: %-floorplan
+	@$(STAGE) $(LEVEL_$*) pdn build/$(LEVEL_$*)/3_pdn.odb \
+	  flow/pdn.tcl $(STAGE_CONFIG_$*) build/$(LEVEL_$*)/2_floorplan.odb -- \
+	  $(OPENROAD) flow/pdn.tcl
+
+# PLACEMENT
+tile-place lane-place: %-place: %-pdn
+	@$(STAGE) $(LEVEL_$*) place build/$(LEVEL_$*)/4_place.odb \
+	  flow/place.tcl flow/scan_stitch.tcl $(STAGE_CONFIG_$*) $(SDC_$*) \
+	  build/$(LEVEL_$*)/3_pdn.odb $(VIEWS_$*) -- \
+	  $(OPENROAD) flow/place.tcl
+
+# CLOCK TREE
+tile-cts lane-cts: %-cts: %-place
+	@$(STAGE) $(LEVEL_$*) cts build/$(LEVEL_$*)/5_cts.odb \
+	  flow/cts.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/4_place.odb $(VIEWS_$*) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+# ROUTING
+tile-route lane-route: %-route: %-cts
+	@$(STAGE) $(LEVEL_$*) route build/$(LEVEL_$*)/6_route.odb \
+	  flow/route.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_cts.odb $(VIEWS_$*) -- \
+	  $(OPENROAD) flow/route.tcl
+
+# FINISH
+tile-finish lane-finish: %-finish: %-route
+	@$(STAGE) $(LEVEL_$*) finish build/$(LEVEL_$*)/6_final.odb \
+	  flow/finish.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
+	  $(OPENROAD) flow/finish.tcl
+
+# TILE VIEWS
+# Taken from the placed tile until the routed one exists. One corner a
+# session, since with several loaded every view gets the slow corner's
+# clock-to-output.
+TILE_VIEW_ODB := build/mlse_tile/4_place.odb
+
+tile-views: tile-place
+	@for corner in SS TT FF; do \
+	  $(STAGE) mlse_tile views_$$corner build/mlse_tile/mlse_tile_$$corner.lib \
+	    flow/abstract.tcl $(CONFIG_tile) $(SDC_tile) $(TILE_VIEW_ODB) -- \
+	    env CORNER=$$corner STAGE=$(basename $(notdir $(TILE_VIEW_ODB))) $(OPENROAD) flow/abstract.tcl || exit 1; \
+	done
+
+clean-tile:
+	rm -rf build/mlse_tile
+
+clean-lane:
+	rm -rf build/mlse_lane
+
+# CONTINUOUS INTEGRATION
+# The function checks of both levels run beside the tile's flow through
+# placement, then the early sign-off of both levels and the project's own
+# checks.
+include flow/checks.mk
+
+CI_SIGNOFF := signoff run -j 5
+
+.PHONY: ci ci-model ci-tile-function ci-lane-function ci-flow ci-early
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-tile-function:
+	$(CI_SIGNOFF) signoff/mlse_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
+
+ci-lane-function:
+	$(CI_SIGNOFF) signoff/mlse_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function
+
+ci-flow: tile-place lane-synth
+
+ci-early: ci-flow
+	$(CI_SIGNOFF) signoff/mlse_tile.toml --early build/mlse_tile/4_place.odb --out build/signoff/ci_tile_early
+	$(CI_SIGNOFF) signoff/mlse_lane.toml --early build/mlse_lane/synth.v --out build/signoff/ci_lane_early
+
+ci: ci-model
+	$(MAKE) -j 3 ci-tile-function ci-lane-function ci-early
+	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault

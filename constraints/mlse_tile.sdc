@@ -1,0 +1,65 @@
+set timing_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set timing_mode $::env(SIGNOFF_MODE)
+}
+
+# LANE CLOCK
+create_clock -name lane_clk -period [expr {$timing_mode eq "shift" ? 10000 : 1000}] [get_ports lane_clk]
+set_clock_uncertainty -setup 30 [get_clocks lane_clk]
+set_clock_uncertainty -hold 10 [get_clocks lane_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# The flow leaves scan_en free, so that shift paths get hold repair.
+if {$timing_mode eq "func"} {
+  # Scan enable is low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$timing_mode eq "shift"} {
+  # Scan enable is high throughout the shift
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" *]
+set_load 5 [get_ports -filter "direction == output" *]
+
+# PIPELINE INPUTS
+# Inputs come from top registers or neighbour tiles over top wiring. The
+# minimum covers the later clock arrival of the tile against the top at FF, so
+# that hold buffers are placed inside the tile.
+set pipeline_inputs [get_ports {x_in* tap_in* alpha_in* ovl_left* ovl_right* sym_prev*}]
+set_input_delay -clock lane_clk -max 450 $pipeline_inputs
+set_input_delay -clock lane_clk -min 110 $pipeline_inputs
+
+# ADVANCE
+# pipe_en drives the clock gates, whose clock arrives ahead of the flops', and
+# its replica flop sits at the pin.
+set_input_delay -clock lane_clk -max 250 [get_ports pipe_en]
+set_input_delay -clock lane_clk -min 110 [get_ports pipe_en]
+
+# PIPELINE OUTPUTS
+# Outputs leave from registers and must be at the pin 200 ps after the clock,
+# so that a tile-to-tile path has 250 ps of top wiring before the next tile's
+# 450 ps input budget.
+set pipeline_outputs [get_ports {eq_now* eq_prev* sym_last* dec_out* stat_tap* stat_alpha* stat_err*}]
+set_output_delay -clock lane_clk -max 800 $pipeline_outputs
+set_output_delay -clock lane_clk -min 0 $pipeline_outputs
+
+# SCAN
+# scan_en is constant in both sign-off modes and changes only between shift
+# and capture. The flow times it from the clock edge, so that its tree to every
+# scan flop does not chase the functional period.
+set_input_delay -clock lane_clk -max 0 [get_ports scan_en]
+set_input_delay -clock lane_clk -min 0 [get_ports scan_en]
+set_input_delay -clock lane_clk -max 450 [get_ports scan_in]
+set_input_delay -clock lane_clk -min 110 [get_ports scan_in]
+set_output_delay -clock lane_clk -max 800 [get_ports scan_out]
+set_output_delay -clock lane_clk -min 0 [get_ports scan_out]

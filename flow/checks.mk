@@ -1,0 +1,65 @@
+CHECK_OPENROAD := openroad -exit -no_init -threads 1
+CHECKS := build/checks
+
+.PHONY: check-floorplan check-floorplan-fault xcheck xcheck-fault
+
+# FLOORPLAN AND SCAN
+# The top is checked once its placed database exists, which CI does not build.
+check-floorplan:
+	LEVEL=mlse_tile $(CHECK_OPENROAD) flow/check_floorplan.tcl
+	@if [ -f build/mlse_lane/4_place.odb ]; then \
+	  LEVEL=mlse_lane $(CHECK_OPENROAD) flow/check_floorplan.tcl; \
+	else \
+	  echo "mlse_lane: build/mlse_lane/4_place.odb not built, top not checked"; \
+	fi
+
+check-floorplan-fault:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/mlse_tile_pin_fault.odb
+	$(CHECK_OPENROAD) tests/faults/tile_pin_on_wrong_edge.tcl >$(CHECKS)/pin_fault.log 2>&1 || { tail -n 20 $(CHECKS)/pin_fault.log; exit 1; }
+	@if CHECK_DB=$(CHECKS)/mlse_tile_pin_fault.odb LEVEL=mlse_tile $(CHECK_OPENROAD) flow/check_floorplan.tcl \
+	    >$(CHECKS)/check_floorplan_fault.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/check_floorplan_fault.log; \
+	  echo "check-floorplan-fault: the check passed a pin on the wrong edge"; \
+	  exit 1; \
+	fi
+	@grep -F 'FAIL pin sides: 1 of' $(CHECKS)/check_floorplan_fault.log | grep -F 'ovl_left[0] on top' || { \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/check_floorplan_fault.log; \
+	  echo "check-floorplan-fault: no FAIL line for ovl_left[0] on the top edge"; \
+	  exit 1; \
+	}
+	@echo "check-floorplan-fault: the check failed as expected"
+
+# FOUR-STATE SIMULATION
+# The clock gate cell's model is read from the platform. Icarus takes the
+# default time unit from the command file, because the RTL has no timescale.
+XCHECK_BENCH = tests/four_state/mlse_lane_xcheck_tb.sv
+XCHECK_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_FAULT = tests/faults/fabric_command_request_reset.patch
+
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' +timescale+1ns/1ps $(RTL) $(XCHECK_BENCH) $(XCHECK_CELLS) >$(CHECKS)/xcheck/files.f
+	iverilog -g2012 -s mlse_lane_xcheck_tb -o $(CHECKS)/xcheck/bench.vvp -c $(CHECKS)/xcheck/files.f
+	vvp -n $(CHECKS)/xcheck/bench.vvp
+
+xcheck-fault:
+	@rm -rf $(CHECKS)/xcheck_fault
+	@mkdir -p $(CHECKS)/xcheck_fault/rtl
+	cp $(RTL) $(CHECKS)/xcheck_fault/rtl/
+	patch -s -d $(CHECKS)/xcheck_fault -p1 <$(XCHECK_FAULT)
+	@printf '%s\n' +timescale+1ns/1ps $(addprefix $(CHECKS)/xcheck_fault/,$(RTL)) $(XCHECK_BENCH) $(XCHECK_CELLS) \
+	  >$(CHECKS)/xcheck_fault/files.f
+	iverilog -g2012 -s mlse_lane_xcheck_tb -o $(CHECKS)/xcheck_fault/bench.vvp -c $(CHECKS)/xcheck_fault/files.f
+	@if vvp -n $(CHECKS)/xcheck_fault/bench.vvp >$(CHECKS)/xcheck_fault/bench.log 2>&1; then \
+	  tail -n 20 $(CHECKS)/xcheck_fault/bench.log; \
+	  echo "xcheck-fault: the simulation passed the broken RTL"; \
+	  exit 1; \
+	fi
+	@grep -E '^FAIL' $(CHECKS)/xcheck_fault/bench.log
+	@grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CHECKS)/xcheck_fault/bench.log || { \
+	  tail -n 20 $(CHECKS)/xcheck_fault/bench.log; \
+	  echo "xcheck-fault: the simulation stopped without its closing line"; \
+	  exit 1; \
+	}
+	@echo "xcheck-fault: the simulation failed as expected"
