@@ -543,23 +543,21 @@ def random_data():
     case = Case("random")
     generator = np.random.default_rng(808)
 
-    # random taps, frozen, uniform samples
-    for _ in range(4):
-        taps = [int(tap) for tap in generator.integers(-64, 64, NUM_TAPS)]
-        alpha = int(generator.integers(0, 64))
-        case.load(taps, alpha, True, 7, 6)
-        case.words(generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, (60, WORD_SAMPLES)))
+    # random frozen taps, with sample ranges that keep most outputs off the clamp
+    for tap_range, sample_range in [(64, 12), (64, 24), (24, 64), (12, 64), (40, 40), (64, 64)]:
+        taps = [int(tap) for tap in generator.integers(-tap_range, tap_range, NUM_TAPS)]
+        case.load(taps, int(generator.integers(0, 64)), True, 7, 6)
+        case.words(generator.integers(-sample_range, sample_range, (150, WORD_SAMPLES)))
         case.check_snapshot()
 
-    # small taps, so that y sweeps every slicer interval and the trellis sees near ties
-    for _ in range(2):
+    # small adapting taps, so that y sweeps every slicer interval and the trellis sees near ties
+    for _ in range(3):
         taps = [int(tap) for tap in generator.integers(-12, 13, NUM_TAPS)]
         taps[1] = int(generator.integers(20, 40))
-        case.load(taps, int(generator.integers(0, 64)), False, 4, 3)
-        case.words(generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, (80, WORD_SAMPLES)))
+        case.load(taps, int(generator.integers(0, 64)), False, 2, 2)
+        case.words(generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, (200, WORD_SAMPLES)))
         case.check_snapshot()
     return case
-
 
 CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_data]
 
