@@ -55,7 +55,7 @@
       "+test=lane_reset",
       "+test=fabric_reset",
       "+test=both_reset",
-      "+test=random"
+      "+test=random_samples"
     ]
   },
   "macros": [],

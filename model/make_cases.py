@@ -539,8 +539,8 @@ def both_reset():
     return case
 
 
-def random_data():
-    case = Case("random")
+def random_samples():
+    case = Case("random_samples")
     generator = np.random.default_rng(808)
 
     # random frozen taps, with sample ranges that keep most outputs off the clamp
@@ -559,7 +559,7 @@ def random_data():
         case.check_snapshot()
     return case
 
-CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_data]
+CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_samples]
 
 README = """\
 Test cases
@@ -597,7 +597,7 @@ PURPOSE = {
     "lane_reset": "lane resets at start-up, in mid-traffic and with valid held low, each followed by traffic",
     "fabric_reset": "fabric resets in mid-traffic with an access right after, lane unaffected",
     "both_reset": "both resets together after adaptation, then traffic from the reset values",
-    "random": "uniform random samples with random frozen taps and with small adapting taps, for every slicer and compare outcome",
+    "random_samples": "uniform random samples with random frozen taps and with small adapting taps, for every slicer and compare outcome",
 }
 
 

@@ -8,9 +8,7 @@ module mlse_min4 #(
   output logic [1:0]         index
 );
 
-  // Span of the carry tree. A modulo compare needs the carry into the top bit
-  // of the difference, an unsigned compare the carry out of it.
-  localparam int SPAN = MODULO ? WIDTH - 1 : WIDTH;
+  localparam int SPAN = MODULO ? WIDTH - 1 : WIDTH;   // carry into the top bit, or out of it
   localparam int TREE = 1 << $clog2(SPAN);
 
   // The carry of left + ~right + 1 comes from a binary tree of group generate
