@@ -131,4 +131,4 @@ ci-early: ci-flow
 
 ci: ci-model
 	$(MAKE) -j 3 ci-tile-function ci-lane-function ci-early
-	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault
+	$(MAKE) check-flow check-flow-fault check-floorplan check-floorplan-fault xcheck xcheck-fault

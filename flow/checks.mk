@@ -1,7 +1,7 @@
 CHECK_OPENROAD := openroad -exit -no_init -threads 1
 CHECKS := build/checks
 
-.PHONY: check-floorplan check-floorplan-fault xcheck xcheck-fault
+.PHONY: check-floorplan check-floorplan-fault xcheck xcheck-fault check-flow check-flow-fault
 
 # FLOORPLAN AND SCAN
 # The top is checked once its placed database exists, which CI does not build.
@@ -63,3 +63,19 @@ xcheck-fault:
 	  exit 1; \
 	}
 	@echo "xcheck-fault: the simulation failed as expected"
+
+# FLOW GATE
+# The placed tile must have no unconstrained endpoint, no constraint that
+# matches nothing, no illegal macro and no unconnected supply pin.
+check-flow:
+	LEVEL=mlse_tile STAGE=4_place $(CHECK_OPENROAD) flow/check_flow.tcl
+
+check-flow-fault:
+	@mkdir -p $(CHECKS)
+	@if LEVEL=mlse_tile STAGE=4_place EXTRA_SDC=tests/faults/unmatched_constraint.sdc \
+	    $(CHECK_OPENROAD) flow/check_flow.tcl >$(CHECKS)/check_flow_fault.log 2>&1; then \
+	  echo "check-flow-fault: a constraint on a missing port passed"; \
+	  exit 1; \
+	fi
+	@grep -F 'FLOW CHECK FAIL: constraints that match nothing' $(CHECKS)/check_flow_fault.log
+	@echo "check-flow-fault: the gate failed as expected"

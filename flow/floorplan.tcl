@@ -74,7 +74,7 @@ if {$design eq "mlse_lane"} {
     }
     set x [expr {$west_strip_width + $column * ($tile_width + $channel_width)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
   }
 }
 
@@ -94,9 +94,63 @@ source flow/pins.tcl
 # SCAN FLOPS
 source flow/scan_swap.tcl
 
-# VALID COPIES
-# Each tile's copy of the registered valid is fixed in the spine next to the
-# tile's pipe_en pin. It is found from the pin through any inverter or buffer.
+# FIXED REGISTERS
+# A few registers of the top are fixed at the tiles they serve. Each is found
+# by query and put on the first free sites of the rows nearest to near_y,
+# going east from x0 within the box.
+proc place_in_box {cells x0 y0 x1 y1 near_y} {
+  global site_width
+  set block [ord::get_db_block]
+  set site [ord::microns_to_dbu $site_width]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $near_y)}] $row]
+    }
+  }
+  set busy {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      lappend busy [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach item [lsort -integer -index 0 $rows] {
+    set row [lindex $item 1]
+    set box [$row getBBox]
+    set x [expr {max($x0, [$box xMin]) / $site * $site}]
+    set x_end [expr {min($x1, [$box xMax])}]
+    while {[llength $cells] > 0} {
+      set cell [lindex $cells 0]
+      set width [[$cell getMaster] getWidth]
+      if {$x + $width > $x_end} {
+        break
+      }
+      set free 1
+      foreach other $busy {
+        lassign $other bx0 by0 bx1 by1
+        if {$bx0 < $x + $width && $bx1 > $x && $by0 < [$box yMax] && $by1 > [$box yMin]} {
+          set free 0
+        }
+      }
+      if {!$free} {
+        incr x $site
+        continue
+      }
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x [$box yMin]
+      $cell setPlacementStatus FIRM
+      lappend busy [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+      set cells [lrange $cells 1 end]
+      incr x $width
+    }
+  }
+  if {[llength $cells] > 0} {
+    error "[llength $cells] cells do not fit in their box, first [[lindex $cells 0] getName]"
+  }
+}
+
 proc driving_register {iterm} {
   set inst [[[$iterm getNet] getFirstOutput] getInst]
   while {![[$inst getMaster] isSequential]} {
@@ -110,69 +164,62 @@ proc driving_register {iterm} {
   return $inst
 }
 
-# Returns the free place for a cell of the given width nearest to x in the row nearest to y.
-proc free_spot {x y width} {
-  set block [ord::get_db_block]
-  global site_width
-  set site [ord::microns_to_dbu $site_width]
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
-      continue
-    }
-    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $row
-      set best_distance $distance
-    }
-  }
-  set box [$best getBBox]
-  set busy {}
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$inst isPlaced] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
-      lappend busy [list [$other xMin] [$other xMax]]
-    }
-  }
-  for {set step 0} {$step < 200} {incr step} {
-    foreach candidate [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
-      set free [expr {$candidate >= [$box xMin] && $candidate + $width <= [$box xMax]}]
-      foreach interval $busy {
-        if {[lindex $interval 0] < $candidate + $width && [lindex $interval 1] > $candidate} {
-          set free 0
-        }
-      }
-      if {$free} {
-        return [list $candidate [$box yMin] [$best getOrient]]
-      }
-    }
-  }
-  error "no free site near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
-}
-
 if {$design eq "mlse_lane"} {
+  set halo [ord::microns_to_dbu $tile_halo]
+  set reach [ord::microns_to_dbu $fixed_reach]
+  set die [$block getDieArea]
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "mlse_tile"} {
-      continue
+    if {[[$inst getMaster] getName] eq "mlse_tile"} {
+      set box [$inst getBBox]
+      regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index
+      dict set tiles $index $inst
+      if {$index < 8} {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+      } else {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+      }
     }
+  }
+  set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+  # VALID COPIES
+  # Each tile's copy of the registered valid sits in the spine next to the
+  # tile's pipe_en pin. It is found from the pin through any inverter or buffer.
+  dict for {index inst} $tiles {
     set pin [$inst findITerm pipe_en]
     set flop [driving_register $pin]
-    set pin_box [$pin getBBox]
-    set tile_box [$inst getBBox]
-    set width [[$flop getMaster] getWidth]
-    set site [ord::microns_to_dbu $site_width]
-    set x [expr {(([$pin_box xMin] + [$pin_box xMax] - $width) / 2 / $site) * $site}]
-    if {[$inst getOrient] eq "R0"} {
-      set y [expr {[$tile_box yMin] - [ord::microns_to_dbu $row_height]}]
+    set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax] - [[$flop getMaster] getWidth]) / 2}]
+    if {$index < 8} {
+      place_in_box [list $flop] $x $spine_middle [expr {$x + $reach}] [expr {$spine_top - $halo}] $spine_top
     } else {
-      set y [expr {[$tile_box yMax] + [ord::microns_to_dbu $row_height]}]
+      place_in_box [list $flop] $x [expr {$spine_bottom + $halo}] [expr {$x + $reach}] $spine_middle $spine_bottom
     }
-    lassign [free_spot $x $y $width] x y orientation
-    $flop setOrient $orientation
-    $flop setLocation $x $y
-    $flop setPlacementStatus FIRM
-    puts "valid copy [$flop getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for [$inst getName]"
+  }
+
+  # R1 GROUP SUMS
+  # The registers of each group of four tiles sit on the spine at the middle
+  # of their group, on the group's side, so that only the group sums cross to
+  # the accumulators in the centre.
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_lms\.gen_group\\?\[([0-9])\\?\]\.} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  dict for {group cells} $groups {
+    set west [[dict get $tiles [expr {4 * $group}]] getBBox]
+    set east [[dict get $tiles [expr {4 * $group + 3}]] getBBox]
+    set centre [expr {([$west xMin] + [$west xMax] + [$east xMin] + [$east xMax]) / 4}]
+    set x0 [expr {$centre - $reach}]
+    set x1 [expr {$centre + $reach}]
+    if {$group < 2} {
+      place_in_box $cells $x0 $spine_middle $x1 [expr {$spine_top - $halo}] $spine_top
+    } else {
+      place_in_box $cells $x0 [expr {$spine_bottom + $halo}] $x1 $spine_middle $spine_bottom
+    }
+    puts "R1 group $group: [llength $cells] cells fixed around x [ord::dbu_to_microns $centre]"
   }
 }
 

@@ -16,7 +16,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 
 # PORT BUFFERS
+# Cells added from here on get their supply pins from the grid's connection
+# rules, which the database keeps.
 buffer_ports
+global_connect
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density {*}$place_options
@@ -38,6 +41,7 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
+global_connect
 check_placement -verbose
 
 # REPORTS

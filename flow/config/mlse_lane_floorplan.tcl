@@ -12,6 +12,8 @@ set tile_halo 0.27
 set row_min_width 3.0           ;# drops the rows left in the channels, keeps the strips
 set core_margin 0.270           ;# keeps the outer rails and their vias inside the die
 
+set fixed_reach 8.0             ;# box for the fixed registers, east of the valid copy's pin or each side of a group's middle
+
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
