@@ -518,5 +518,9 @@ west on the south row, rotated R180 so that their pin edges face the spine.
 Every neighbour pair is adjacent, 7 and 8 at the east end and 15 and 0 at
 the west end. Tiles route on M1 to M5 and the top on M1 to M7, with M8 and
 M9 for power. The tile size follows from its synthesized area at 58 %
-utilization and is recorded, with the die, in the floorplan section of the
-run records.
+utilization, 63.558 x 127.494 µm for the current netlist. The die is
+530.496 x 277.29 µm (1.91:1): eight tiles with seven 2 µm channels and a
+4 µm strip at each end, and two tiles with a 21.6 µm spine. The spine is
+set by the top's wires, because at 10.8 µm global routing overflowed around
+the LMS at the centre. The outline is not frozen yet. The run records give
+the derivation.

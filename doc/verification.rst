@@ -120,28 +120,32 @@ scripted check.
 Cases
 -----
 
-============  =====  ==================================================================
-case          words  what it shows
-============  =====  ==================================================================
-workload      2000   sustained traffic with adaptation from the reset values, snapshot
-                     at the end; the testbench prints ``FIGURE symbols_per_cycle``
-dropout       1600   long-reach channel with α moving between about 25 and 40, so the
-                     targets change while words are in the trellis; run with random
-                     drop-outs, at least one per hundred cycles, with bursts
-adapt         400    FREEZE by APPLY, LOAD in a pause, writes to every initial value right
-                     after LOAD, new step sizes, CLEAR, snapshot after each
-saturate      342    FFE output clamped at 127 and −128, tap and α accumulators at both
-                     limits with steps of 1 (``MU_TAP`` and ``MU_ALPHA`` 0)
-ahb           64     reset values, write and read back, misaligned, unmapped and read-only
-                     accesses, COMMAND with 0 or 2 bits, commands refused while busy, a
-                     snapshot beside a load
-lane_reset    460    lane resets at start-up, in mid-traffic, with ``adc_valid`` held low
-                     and shortly after the pipeline has filled, each followed by traffic
-                     and a snapshot of the reset values
-fabric_reset  340    fabric resets in mid-traffic with an access right after, registers
-                     back at reset values, lane unaffected, LOAD of the reset values
-both_reset    300    both resets together after adaptation, then traffic from reset
-============  =====  ==================================================================
+==============  =====  ==================================================================
+case            words  what it shows
+==============  =====  ==================================================================
+workload        2000   sustained traffic with adaptation from the reset values, snapshot
+                       at the end; the testbench prints ``FIGURE symbols_per_cycle``
+dropout         1600   long-reach channel with α moving between about 25 and 40, so the
+                       targets change while words are in the trellis; run with random
+                       drop-outs, at least one per hundred cycles, with bursts
+adapt           400    FREEZE by APPLY, LOAD in a pause, writes to every initial value right
+                       after LOAD, new step sizes, CLEAR, snapshot after each
+saturate        342    FFE output clamped at 127 and −128, tap and α accumulators at both
+                       limits with steps of 1 (``MU_TAP`` and ``MU_ALPHA`` 0)
+ahb             64     reset values, write and read back, misaligned, unmapped and read-only
+                       accesses, COMMAND with 0 or 2 bits, commands refused while busy, a
+                       snapshot beside a load
+lane_reset      460    lane resets at start-up, in mid-traffic, with ``adc_valid`` held low
+                       and shortly after the pipeline has filled, each followed by traffic
+                       and a snapshot of the reset values
+fabric_reset    340    fabric resets in mid-traffic with an access right after, registers
+                       back at reset values, lane unaffected, LOAD of the reset values
+both_reset      300    both resets together after adaptation, then traffic from reset
+random_samples  1500   uniform random samples under random frozen taps with sample ranges
+                       that keep the FFE off its clamp, then small taps adapting with
+                       steps of 2^−2, for slicer intervals, compare outcomes and
+                       compressor carries that converged traffic leaves alone
+==============  =====  ==================================================================
 
 The generator checks its own cases as it writes them. ``saturate`` fails
 to generate unless every limit is reached, and no case can place a command
@@ -190,19 +194,21 @@ sgn(e)·sgn(s(p)), with no loop delay.
 Results
 -------
 
-Workload case, short-reach channel, σ = 0.7 ADC codes, reset values:
+Workload case, short-reach channel, σ = 0.7 ADC codes, reset values,
+``NUM_TAPS`` = 8:
 
-======  =========================================  ==  ===========
-words   taps 0 to 9                                a   error count
-======  =========================================  ==  ===========
-100     1, 47, −3, −3, 0, 0, −1, −1, 0, 0          12  147
-250     2, 46, −12, −1, −1, 1, 1, 0, 0, 0          0   193
-500     2, 47, −11, −1, 0, 0, 0, 0, 0, 0           2   193
-2000    2, 46, −12, −1, 0, 1, 0, 1, 0, 0           0   193
-======  =========================================  ==  ===========
+======  ====================================  ==  ===========
+words   taps 0 to 7                           a   error count
+======  ====================================  ==  ===========
+100     3, 48, −3, −4, 0, 0, 0, 0             9   118
+250     2, 47, −12, −1, 0, 1, 0, 0            0   181
+500     2, 46, −12, −1, −1, 0, 0, 0           1   181
+2000    2, 46, −12, −1, 0, 1, 0, 0            0   181
+======  ====================================  ==  ===========
 
-The last decision error is in output word 186, and none follow. With the
-channel's α of 0.25 the taps take over the post-cursor and α settles near 0.
+The last decision error is in output word 177 of 1,979, and none follow.
+With the channel's α of 0.25 the taps take over the post-cursor and α
+settles near 0.
 
 In the α test the mean of the last 128 words lies between 15.75 and 15.98
 from every start, and every value between 13 and 19. The old-plan statistic
@@ -225,4 +231,7 @@ channel α  σ (codes)   starts that do not converge  where they end
 
 With ``MU_ALPHA`` at 6 the 22-advance α loop overshoots, and on channels
 with a post-cursor of 0.35 or more α swings by about ±8 codes. A step of
-2^−8 removed the swing in our runs.
+2^−8 removed the swing, but on the long-reach channel it let the main tap
+shrink to 31 to 41 on one seed of eight, with a symbol error rate of 23 %,
+and 2^−9 did so on three of eight. The reset value stays at 6, which leaves
+a symbol error rate near 1e-3 on the long-reach channel.

@@ -196,6 +196,7 @@ if {$design eq "mlse_lane"} {
     } else {
       place_in_box [list $flop] $x [expr {$spine_bottom + $halo}] [expr {$x + $reach}] $spine_middle $spine_bottom
     }
+    puts "valid copy [$flop getName] fixed at [$inst getName]/pipe_en"
   }
 
   # R1 GROUP SUMS

@@ -3,16 +3,17 @@ set site_width 0.054
 set row_height 0.270
 
 # TILE ARRAY
-# The die is derived from the tile's size in its LEF.
+# The die is derived from the tile's size in its LEF. The spine is set by its
+# wires, not its cells: at 10.8 um global routing overflowed by 78,000 edges
+# around the centre, at 21.6 um it routed without overflow.
 set channel_width 2.0
-set spine_height 10.8
+set spine_height 21.6           ;# 80 rows
 set west_strip_width 4.0
 set east_strip_width 4.0
 set tile_halo 0.27
 set row_min_width 3.0           ;# drops the rows left in the channels, keeps the strips
 set core_margin 0.270           ;# keeps the outer rails and their vias inside the die
-
-set fixed_reach 8.0             ;# box for the fixed registers, east of the valid copy's pin or each side of a group's middle
+set fixed_reach 8.0             ;# reach of the fixed registers from a pin or a group's middle
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -36,8 +37,9 @@ set mesh_strap_width 1.600      ;# M8 and M9
 set mesh_strap_pitch 25.000     ;# half the bump pitch of a rail
 
 # PLACEMENT
-set place_density 0.60
-# Bins of about 4 x 2 um. With the default grid most bins lie inside a tile,
-# and the placer diverged on the 10 um spine (GPL-0305).
+# A low density spreads the centre's logic along the spine for its wires.
+# Bins of about 4 x 2 um, since with the default grid the placer diverged
+# (GPL-0305).
+set place_density 0.35
 set place_options {-bin_grid_count 128}
 set sync_first_stage *stage1*

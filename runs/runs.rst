@@ -1,0 +1,73 @@
+Runs
+====
+
+Timing is at SS with 5 % derates and uncertainty, ideal clocks and
+placement parasitics, in the functional mode (``scan_en`` held at 0). Hold,
+overflow and DRC have no figure until the clock tree and routing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - trial synthesis, ``NUM_TAPS`` 10
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - tile 34,500 cells, 4,597 µm²
+     - trial synthesis
+   * - trial synthesis, ``NUM_TAPS`` 8
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - tile 32,965 cells, 4,412 µm²; top 7,896 cells, 1,152 µm²
+     - trial synthesis
+   * - first tile placement, ``scan_en`` budget 450 ps
+     - placement
+     - -12 (from -785)
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - tile placement
+   * - tile placement
+     - placement
+     - -1.9
+     - -3.2
+     - not run
+     - not run
+     - not run
+     - 4,790 µm² in a 63.6 x 127.5 µm die, 58.7 %
+     - tile placement
+   * - top placement, 10.8 µm spine
+     - global route trial
+     - -1.3
+     - -1.3
+     - not run
+     - 78,000
+     - not run
+     - die 530.5 x 266.5 µm, 93 % with the tiles
+     - top placement
+   * - top placement, 21.6 µm spine, density 0.35
+     - placement, global route trial
+     - +4.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - die 530.5 x 277.3 µm, 89 % with the tiles
+     - top placement
