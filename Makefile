@@ -18,9 +18,13 @@ STAGE_CONFIG_lane := $(CONFIG_lane) flow/config/mlse_lane_floorplan.tcl
 TILE_VIEWS := build/mlse_tile/mlse_tile.lef $(foreach corner,SS TT FF,build/mlse_tile/mlse_tile_$(corner).lib)
 VIEWS_tile :=
 VIEWS_lane := $(TILE_VIEWS)
+MACROS_tile :=
+MACROS_lane := mlse_tile
+GDS_tile :=
+GDS_lane := build/mlse_tile/final.gds
 
 .PHONY: all tile lane kit clean-tile clean-lane tile-views
-.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts route finish,$(level)-$(stage)))
+.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts grt route finish,$(level)-$(stage)))
 
 all: lane
 
@@ -70,31 +74,41 @@ tile-place lane-place: %-place: %-pdn
 # CLOCK TREE
 tile-cts lane-cts: %-cts: %-place
 	@$(STAGE) $(LEVEL_$*) cts build/$(LEVEL_$*)/5_cts.odb \
-	  flow/cts.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/4_place.odb $(VIEWS_$*) -- \
+	  flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/4_place.odb $(VIEWS_$*) -- \
 	  $(OPENROAD) flow/cts.tcl
 
-# ROUTING
-tile-route lane-route: %-route: %-cts
+# GLOBAL ROUTE
+tile-grt lane-grt: %-grt: %-cts
+	@$(STAGE) $(LEVEL_$*) grt build/$(LEVEL_$*)/5_grt.odb \
+	  flow/grt.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_cts.odb $(VIEWS_$*) -- \
+	  $(OPENROAD) flow/grt.tcl
+
+# DETAILED ROUTE
+tile-route lane-route: %-route: %-grt
 	@$(STAGE) $(LEVEL_$*) route build/$(LEVEL_$*)/6_route.odb \
-	  flow/route.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_cts.odb $(VIEWS_$*) -- \
+	  flow/route.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
 	  $(OPENROAD) flow/route.tcl
 
 # FINISH
+# Extraction, reports, the final database, netlist and DEF, then the GDS.
 tile-finish lane-finish: %-finish: %-route
-	@$(STAGE) $(LEVEL_$*) finish build/$(LEVEL_$*)/6_final.odb \
-	  flow/finish.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
+	@$(STAGE) $(LEVEL_$*) finish build/$(LEVEL_$*)/final.odb \
+	  flow/finish.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
 	  $(OPENROAD) flow/finish.tcl
+	@$(STAGE) $(LEVEL_$*) gds build/$(LEVEL_$*)/final.gds \
+	  flow/gds.sh build/$(LEVEL_$*)/final.def $(GDS_$*) -- \
+	  sh flow/gds.sh $(LEVEL_$*) $(MACROS_$*)
 
 # TILE VIEWS
-# Taken from the placed tile until the routed one exists. One corner a
-# session, since with several loaded every view gets the slow corner's
+# From the routed tile with its extracted parasitics. One corner a session,
+# since with several loaded every view gets the slow corner's
 # clock-to-output.
-TILE_VIEW_ODB := build/mlse_tile/4_place.odb
+TILE_VIEW_ODB := build/mlse_tile/final.odb
 
-tile-views: tile-place
+tile-views: tile-finish
 	@for corner in SS TT FF; do \
 	  $(STAGE) mlse_tile views_$$corner build/mlse_tile/mlse_tile_$$corner.lib \
-	    flow/abstract.tcl $(CONFIG_tile) $(SDC_tile) $(TILE_VIEW_ODB) -- \
+	    flow/abstract.tcl $(CONFIG_tile) $(SDC_tile) $(TILE_VIEW_ODB) build/mlse_tile/final.spef -- \
 	    env CORNER=$$corner STAGE=$(basename $(notdir $(TILE_VIEW_ODB))) $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
 

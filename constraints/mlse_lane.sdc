@@ -61,14 +61,21 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # SCAN
 # Chains 0 to 15 shift on lane_clk and chain 16 on fabric_clk. scan_en is
 # timed against lane_clk alone, so its fabric loads fall under the crossing
-# bound, and outside the shift it is timed from the clock edge, so that its
-# tree to every scan flop does not chase the functional period. In the
+# bound. It changes only between shift and capture, while the clocks are
+# stopped, so the flow, which leaves it free, gives it a settled arrival a
+# full period either side of the edge, and neither setup nor hold repair
+# works on its tree to every scan flop. In the
 # functional mode the scan inputs reach only deselected mux legs and the scan
 # outputs copy functional flops, and they take the ADC and decision budgets.
 set scan_in_budget [expr {$shift_mode ? 4000 : 450}]
 set scan_out_budget [expr {$shift_mode ? 4000 : 400}]
-set_input_delay {*}$lane_outside -max [expr {$shift_mode ? 4000 : 0}] [get_ports scan_en]
-set_input_delay {*}$lane_outside -min 0 [get_ports scan_en]
+if {$timing_mode eq "flow"} {
+  set_input_delay {*}$lane_outside -max -1000 [get_ports scan_en]
+  set_input_delay {*}$lane_outside -min 1000 [get_ports scan_en]
+} else {
+  set_input_delay {*}$lane_outside -max [expr {$shift_mode ? 4000 : 0}] [get_ports scan_en]
+  set_input_delay {*}$lane_outside -min 0 [get_ports scan_en]
+}
 set lane_scan_inputs [get_ports -filter {full_name != scan_in[16]} scan_in*]
 set lane_scan_outputs [get_ports -filter {full_name != scan_out[16]} scan_out*]
 set_input_delay {*}$lane_outside -max $scan_in_budget $lane_scan_inputs

@@ -33,33 +33,42 @@ set_load 5 [get_ports -filter "direction == output" *]
 
 # PIPELINE INPUTS
 # Inputs come from top registers or neighbour tiles over top wiring. The
-# minimum covers the later clock arrival of the tile against the top at FF, so
-# that hold buffers are placed inside the tile.
+# delays count from the clock at the tile pin, so they hold the tree's
+# insertion in the launching block. The minimum covers the later clock arrival
+# of the tile against the top at FF, so that hold buffers are placed inside
+# the tile.
 set pipeline_inputs [get_ports {x_in* tap_in* alpha_in* ovl_left* ovl_right* sym_prev*}]
-set_input_delay -clock lane_clk -max 450 $pipeline_inputs
+set_input_delay -clock lane_clk -max 550 $pipeline_inputs
 set_input_delay -clock lane_clk -min 110 $pipeline_inputs
 
 # ADVANCE
 # pipe_en drives the clock gates, whose clock arrives ahead of the flops', and
 # its replica flop sits at the pin.
-set_input_delay -clock lane_clk -max 250 [get_ports pipe_en]
+set_input_delay -clock lane_clk -max 400 [get_ports pipe_en]
 set_input_delay -clock lane_clk -min 110 [get_ports pipe_en]
 
 # PIPELINE OUTPUTS
-# Outputs leave from registers and must be at the pin 200 ps after the clock,
-# so that a tile-to-tile path has 250 ps of top wiring before the next tile's
-# 450 ps input budget.
+# Outputs leave from registers and must be at the pin 500 ps after the clock
+# at the pin, tree included, so that a tile-to-tile path has 50 ps of top
+# wiring before the next tile's 550 ps input budget. Neighbours face each
+# other across a 2 um channel or the spine.
 set pipeline_outputs [get_ports {eq_now* eq_prev* sym_last* dec_out* stat_tap* stat_alpha* stat_err*}]
-set_output_delay -clock lane_clk -max 800 $pipeline_outputs
+set_output_delay -clock lane_clk -max 500 $pipeline_outputs
 set_output_delay -clock lane_clk -min 0 $pipeline_outputs
 
 # SCAN
 # scan_en is constant in both sign-off modes and changes only between shift
-# and capture. The flow times it from the clock edge, so that its tree to every
-# scan flop does not chase the functional period.
-set_input_delay -clock lane_clk -max 0 [get_ports scan_en]
-set_input_delay -clock lane_clk -min 0 [get_ports scan_en]
-set_input_delay -clock lane_clk -max 450 [get_ports scan_in]
+# and capture, while the clock is stopped. The flow, which leaves it free,
+# gives it a settled arrival a full period either side of the edge, so that
+# neither setup nor hold repair works on its tree to every scan flop.
+if {$timing_mode eq "flow"} {
+  set_input_delay -clock lane_clk -max -1000 [get_ports scan_en]
+  set_input_delay -clock lane_clk -min 1000 [get_ports scan_en]
+} else {
+  set_input_delay -clock lane_clk -max 0 [get_ports scan_en]
+  set_input_delay -clock lane_clk -min 0 [get_ports scan_en]
+}
+set_input_delay -clock lane_clk -max 550 [get_ports scan_in]
 set_input_delay -clock lane_clk -min 110 [get_ports scan_in]
-set_output_delay -clock lane_clk -max 800 [get_ports scan_out]
+set_output_delay -clock lane_clk -max 500 [get_ports scan_out]
 set_output_delay -clock lane_clk -min 0 [get_ports scan_out]

@@ -472,17 +472,21 @@ Timing budgets
   In the shift mode every port has 4.0 ns each way at 100 MHz.
 * Crossings and reset inputs are bounded by ``set_max_delay`` of at most
   1.0 ns with the hold check cut.
-* Tile ports are budgeted against the tile's own clock pin. Inputs arrive
-  from top registers or neighbour tiles through top wiring, so each input
-  has a maximum delay of 450 ps (the top's route across up to 200 µm and
-  its buffers) and a minimum delay of 110 ps, the hold margin for the
-  difference between tile and top clock arrivals at FF. Outputs leave from
-  registers and have a maximum delay of 800 ps, so they reach the pin 200
-  ps after the clock. A tile-to-tile path then has 250 ps of top wiring
-  between the two tile budgets.
+* Tile ports are budgeted against the clock at the tile's own clock pin,
+  so every budget holds the clock tree of the launching block. Outputs
+  leave from registers and have an output delay of 500 ps, so with the
+  setup uncertainty they reach the pin 470 ps after the clock at the pin,
+  which covers the tile's insertion of about 290 ps, the flop and the port
+  buffer. Inputs have a maximum delay of 550 ps. A top register, clocked
+  with the tile flops, reaches the pin after its own clock-to-output and up
+  to 200 ps of top wiring, and a tile-to-tile path has 50 ps of top wiring
+  between the two tile budgets, which is enough because neighbours face
+  each other across a 2 µm channel or the spine. The minimum input delay
+  is 110 ps, the hold margin for the difference between tile and top clock
+  arrivals at FF.
 * ``pipe_en`` drives the tile's clock gates, whose clock arrives before
   the flops'. Its replica flop sits at the tile's pin, so its budget is
-  a maximum input delay of 250 ps.
+  a maximum input delay of 400 ps.
 * SLVT is at most 32 % of the cells at each level, and LVT is the main
   flavour.
 

@@ -1,7 +1,7 @@
 source flow/config/$::env(LEVEL).tcl
 
 set corner $::env(CORNER)
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 
 # DESIGN
 # One corner a session, since with several loaded every view gets the slow
@@ -22,17 +22,30 @@ set view_sdc build/$design/abstract_$corner.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $text
 close $file
-set ::clock_tree_built [string match {[56]_*} $stage]
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $view_sdc
 
 # PARASITICS
 source $rc_file
-set spef build/$design/${stage}_$corner.spef
+set spef build/$design/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
 }
+
+# CLOCK INSERTION
+# The top pads its own flops to the tile flops' arrival, so the mean and
+# range of the insertion from the clock pin are written beside the view.
+set latencies {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lappend latencies [get_property $pin arrival_max_rise]
+}
+set file [open build/$design/clock_insertion_$corner.txt w]
+puts $file [format "flops %d mean %.1f min %.1f max %.1f" [llength $latencies] \
+  [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+close $file
 
 # VIEWS
 set_clock_latency -source 0 [all_clocks]

@@ -18,19 +18,20 @@ sdc = ["constraints/mlse_tile.sdc"]
 # Tile ports are timed against the tile's own clock pin. Inputs come from top
 # registers or neighbour tiles through the top's wiring, and the minimum of
 # 110 ps carries the hold margin between top and tile clock arrivals at FF.
-# Outputs leave from registers within 200 ps, which leaves 250 ps of top
-# wiring on a tile-to-tile path.
+# Delays count from the clock at the tile pin, so they include the clock
+# tree of the launching block. Outputs leave from registers and reach the pin
+# within 470 ps, which leaves 50 ps of top wiring on a tile-to-tile path.
 # pipe_en drives the clock gates, whose clock arrives ahead of the flops',
-# and its replica flop sits at the pin, so it arrives by 250 ps.
+# and its replica flop sits at the pin, so it arrives by 400 ps.
 [[timing.port]]
 name = ["pipe_en"]
-input_ns = [0.11, 0.25]
+input_ns = [0.11, 0.40]
 against = "pin"
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.11, 0.45]
-output_ns = [0.0, 0.80]
+input_ns = [0.11, 0.55]
+output_ns = [0.0, 0.50]
 against = "pin"
 
 [[timing.port]]

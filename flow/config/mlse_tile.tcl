@@ -13,3 +13,21 @@ set synth_blackboxes {}
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M5
+
+# CLOCK TREE
+# SLVT buffers, which take about 40 ps off the tree's insertion, on M4 and
+# M5. The top's trunk uses the same flavour, so that the two track.
+set min_clock_layer M4
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_balance_buffer BUFx2_ASAP7_75t_SL
+set clock_balance_delay 15      ;# first guess, then measured
+set clock_balance_rounds 8
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# GLOBAL ROUTE
+set routing_adjustment 0.25

@@ -25,9 +25,11 @@ set pin_length 0.150
 set side_pin_pitch 0.384        ;# eight M4 tracks
 
 # POWER GRID
+# At a 2.4 um pitch the placed tile read 1.0 % of static drop against its
+# 0.5 % share, most of it along the M2 rails between the straps.
 set m5_strap_width 0.120
 set m5_strap_spacing 0.264      ;# VDD beside VSS, centres eight M5 tracks apart
-set m5_strap_pitch 2.400        ;# target; the pitch used divides the core width
+set m5_strap_pitch 1.200        ;# target; the pitch used divides the core width
 
 # PLACEMENT
 set place_density 0.68

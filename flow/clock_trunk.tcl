@@ -1,0 +1,171 @@
+source flow/clock_balance.tcl
+set block [ord::get_db_block]
+
+proc place_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Places a buffer on a net and returns the new net that it drives.
+proc buffer_net {name master x y net} {
+  set buffer [place_buffer $name $master $x $y]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  return $out
+}
+
+proc centre_x {box} {
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# TILE CLOCK PINS
+# The tiles stand in eight columns, a north and a south tile in each, with
+# their clock pins on the spine edges facing each other.
+set clock_port [$block findBTerm lane_clk]
+set clock_net [$clock_port getNet]
+set columns {}
+set pin_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mlse_tile"} {
+    continue
+  }
+  set iterm [$inst findITerm lane_clk]
+  dict lappend columns [format %.0f [centre_x [$inst getBBox]]] $iterm
+  set box [$iterm getBBox]
+  lappend pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $iterm disconnect
+}
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 8} {
+  error "expected eight tile columns, found [llength $column_x]"
+}
+set spine_y [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
+set top_sinks [$clock_net getITerms]
+
+# TRUNK
+# From a buffer at the west pin a repeated trunk runs along the spine to its
+# centre.
+set trunk_x0 [expr {[ord::dbu_to_microns [[$clock_port getBBox] xMax]] + 1.0}]
+set centre [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
+set repeaters [expr {int(ceil(($centre - $trunk_x0) / $trunk_repeater_distance))}]
+set net $clock_net
+for {set index 0} {$index <= $repeaters} {incr index} {
+  set x [expr {$trunk_x0 + $index * ($centre - $trunk_x0) / $repeaters}]
+  set net [buffer_net clktrunk_$index $trunk_buffer $x $spine_y $net]
+}
+set centre_net $net
+
+# TILE TREE
+# Two half and four quarter buffers split the centre into equal branches.
+# Each quarter buffer stands between two columns and drives their four tile
+# pins.
+set quarter_x {}
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+  lassign $pair first second
+  lappend quarter_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
+}
+set half_x [list [expr {([lindex $quarter_x 0] + [lindex $quarter_x 1]) / 2}] \
+  [expr {([lindex $quarter_x 2] + [lindex $quarter_x 3]) / 2}]]
+foreach half {0 1} {
+  set half_net [buffer_net clkhalf_$half $trunk_buffer [lindex $half_x $half] $spine_y $centre_net]
+  foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set quarter_net [buffer_net clkquarter_$quarter $trunk_buffer [lindex $quarter_x $quarter] $spine_y $half_net]
+    foreach column [list [expr {2 * $quarter}] [expr {2 * $quarter + 1}]] {
+      foreach iterm [dict get $columns [lindex $column_x $column]] {
+        $iterm connect $quarter_net
+      }
+    }
+  }
+}
+
+# TOP TREE
+# The top's own sinks hang on a copy of the tile tree, with the same buffers
+# at the same places, behind a pad chain at the centre. Each quarter buffer
+# of the copy feeds the top's sinks in its quarter of the die, whose trees
+# the tree builder makes.
+set top_root_net [odb::dbNet_create $block clktop_pad_net]
+$top_root_net setSigType CLOCK
+set pad_input [place_buffer clkpad_0 $trunk_buffer $centre $spine_y]
+[$pad_input findITerm A] connect $centre_net
+[$pad_input findITerm Y] connect $top_root_net
+set top_net [buffer_net clktop $trunk_buffer $centre $spine_y $top_root_net]
+set region_nets {}
+foreach half {0 1} {
+  set half_net [buffer_net clktophalf_$half $trunk_buffer [lindex $half_x $half] $spine_y $top_net]
+  foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    lappend region_nets [buffer_net clktopquarter_$quarter $trunk_buffer [lindex $quarter_x $quarter] $spine_y $half_net]
+  }
+}
+set bounds [list [expr {([lindex $quarter_x 0] + [lindex $quarter_x 1]) / 2}] \
+  [expr {([lindex $quarter_x 1] + [lindex $quarter_x 2]) / 2}] \
+  [expr {([lindex $quarter_x 2] + [lindex $quarter_x 3]) / 2}]]
+foreach iterm $top_sinks {
+  set x [centre_x [[$iterm getInst] getBBox]]
+  set region 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr region
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $region_nets $region]
+}
+global_connect
+
+# TREES
+# The tree builder finds nets by name and fails on names with brackets, so
+# the nets behind the clock gates are renamed first.
+set tree_nets [list [[[$block findBTerm fabric_clk] getNet] getName]]
+foreach net $region_nets {
+  lappend tree_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match {ICG*} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {[regexp {[][\\]} [$net getName]]} {
+      $net rename [regsub -all {[][\\]+} [$net getName] _]
+    }
+    lappend tree_nets [$net getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+balance_gated_branches $clock_balance_buffer $clock_balance_delay $clock_balance_rounds {u_fabric.*}
+
+# PADDING
+# Buffers of the trunk's type ahead of the top tree's root bring the top
+# flops' mean arrival to the tile flops', which is the tile pins' mean arrival
+# plus the tiles' own mean insertion from the tile's view at SS.
+set file [open build/mlse_tile/clock_insertion_$slow_corner.txt]
+regexp {mean ([0-9.]+)} [read $file] -> tile_insertion
+close $file
+set tile_pins {}
+dict for {x iterms} $columns {
+  foreach iterm $iterms {
+    lappend tile_pins "[[$iterm getInst] getName]/lane_clk"
+  }
+}
+set top_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock lane_clk] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "mlse_tile"} {
+    lappend top_pins [get_full_name $pin]
+  }
+}
+for {set pad 1} {$pad <= $clock_pad_limit} {incr pad} {
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+  set top_mean [mean_arrival $top_pins]
+  puts [format "pads %d: tile flops %.1f ps, top flops %.1f ps" [expr {$pad - 1}] $target $top_mean]
+  if {$target - $top_mean < $clock_pad_step / 2} {
+    break
+  }
+  insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins clktop/A] \
+    -location [list $centre $spine_y] -buffer_name clkpad_$pad -net_name clkpad_net_$pad
+}

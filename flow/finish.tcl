@@ -1,0 +1,54 @@
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL)_floorplan.tcl
+source flow/corners.tcl
+
+read_db build/$design/6_route.odb
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_file
+
+# VIEWS
+# Written ahead of the extraction, which drops the router's patches.
+write_db build/$design/final.odb
+write_verilog build/$design/final.v
+write_def build/$design/final.def
+
+# EXTRACTION
+# M8 and M9 carry only the top's supply mesh and have no resistance in the
+# platform's settings, which the drop analysis needs.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $rcx_rules
+write_spef build/$design/final.spef
+read_spef build/$design/final.spef
+
+# TIMING
+report_checks -path_delay max -scenes $slow_corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes $fast_corner -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+unset_case_analysis [get_ports scan_en]
+report_clock_skew -digits 1
+foreach corner [list $slow_corner $fast_corner] {
+  report_clock_latency -scenes $corner -digits 1
+}
+
+# SUPPLY DROP
+# The tile is fed along its M5 pins. The top is fed from bumps on the M9
+# straps, one rail every 50 um and 16 um pads.
+report_power
+if {$design eq "mlse_tile"} {
+  analyze_power_grid -net VDD -source_type STRAPS
+  analyze_power_grid -net VSS -source_type STRAPS
+} else {
+  set_pdnsim_source_settings -bump_dx $bump_pitch -bump_dy $bump_pitch -bump_size $bump_size
+  analyze_power_grid -net VDD -source_type BUMPS
+  analyze_power_grid -net VSS -source_type BUMPS
+}
+report_design_area

@@ -1,0 +1,48 @@
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL)_floorplan.tcl
+source flow/corners.tcl
+
+read_db build/$design/5_cts.odb
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_report_file build/$design/logs/grt_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$design/logs/grt_congestion_repaired.rpt
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes $slow_corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes $fast_corner -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+unset_case_analysis [get_ports scan_en]
+
+write_db build/$design/5_grt.odb
