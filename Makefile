@@ -18,6 +18,8 @@ STAGE_CONFIG_lane := $(CONFIG_lane) flow/config/mlse_lane_floorplan.tcl
 TILE_VIEWS := build/mlse_tile/mlse_tile.lef $(foreach corner,SS TT FF,build/mlse_tile/mlse_tile_$(corner).lib)
 VIEWS_tile :=
 VIEWS_lane := $(TILE_VIEWS)
+CTS_SCRIPTS_tile := flow/clock_balance.tcl
+CTS_SCRIPTS_lane := flow/clock_balance.tcl flow/clock_trunk.tcl
 MACROS_tile :=
 MACROS_lane := mlse_tile
 GDS_tile :=
@@ -74,7 +76,7 @@ tile-place lane-place: %-place: %-pdn
 # CLOCK TREE
 tile-cts lane-cts: %-cts: %-place
 	@$(STAGE) $(LEVEL_$*) cts build/$(LEVEL_$*)/5_cts.odb \
-	  flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/4_place.odb $(VIEWS_$*) -- \
+	  flow/cts.tcl $(CTS_SCRIPTS_$*) flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/4_place.odb $(VIEWS_$*) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 # GLOBAL ROUTE
@@ -146,3 +148,33 @@ ci-early: ci-flow
 ci: ci-model
 	$(MAKE) -j 3 ci-tile-function ci-lane-function ci-early
 	$(MAKE) check-flow check-flow-fault check-floorplan check-floorplan-fault xcheck xcheck-fault
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the tile's whole run first, since
+# the top's run reads its verdict, then the project's own checks. It takes
+# hours and runs outside CI.
+SIGNOFF_RUN := signoff run -j 8
+
+.PHONY: signoff signoff-tile signoff-lane own-checks handoff
+
+signoff-tile: tile-views
+	$(SIGNOFF_RUN) signoff/mlse_tile.toml --out build/signoff/mlse_tile
+
+signoff-lane: lane-finish signoff-tile
+	$(SIGNOFF_RUN) signoff/mlse_lane.toml --out build/signoff/mlse_lane
+
+signoff: signoff-lane
+	$(MAKE) own-checks
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+
+handoff: lane-finish tile-views
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/mlse_tile $(HANDOFF)/mlse_lane
+	cp build/mlse_tile/final.gds build/mlse_tile/final.v build/mlse_tile/final.spef \
+	  build/mlse_tile/mlse_tile.lef build/mlse_tile/mlse_tile_SS.lib build/mlse_tile/mlse_tile_TT.lib \
+	  build/mlse_tile/mlse_tile_FF.lib constraints/mlse_tile.sdc $(HANDOFF)/mlse_tile/
+	cp build/mlse_lane/final.gds build/mlse_lane/final.v build/mlse_lane/final.spef \
+	  constraints/mlse_lane.sdc $(HANDOFF)/mlse_lane/
+	@ls -l $(HANDOFF)/*

@@ -1,10 +1,9 @@
-# GATED BRANCH BALANCE
+# BRANCH BALANCE
 # The tree builder leaves the branches behind the clock gates up to 45 ps
-# apart, the small branches early. Buffers ahead of the gate of each early
-# branch bring its mean arrival to within half a buffer's delay of the latest
-# branch, which keeps the tree's skew to the spread inside a branch. Ahead of
-# the gate each buffer drives one pin nearby, so its delay is the same in
-# every branch.
+# apart, the small branches early. Buffers ahead of each early branch bring
+# its mean arrival to within half a buffer's delay of the target, which keeps
+# the tree's skew to the spread inside a branch. Each buffer drives one pin
+# nearby, so its delay is the same in every branch.
 
 # Flop clock pins reached from a net through clock buffers and inverters.
 proc branch_sinks {net} {
@@ -40,39 +39,54 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc branch_means {gates} {
+# A branch is a clock gate, or a buffer that roots a tree of its own, and
+# delay buffers go ahead of it.
+proc branch_pins {inst} {
+  if {[string match {ICG*} [[$inst getMaster] getName]]} {
+    return {CLK GCLK}
+  }
+  return {A Y}
+}
+
+proc branch_means {branches} {
   set means {}
-  foreach gate $gates {
-    set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
+  foreach branch $branches {
+    lassign [branch_pins $branch] input output
+    set sinks [branch_sinks [[$branch findITerm $output] getNet]]
     if {[llength $sinks] > 0} {
-      dict set means [$gate getName] [mean_arrival $sinks]
+      dict set means [$branch getName] [mean_arrival $sinks]
     }
   }
   return $means
 }
 
-# The latest branch at the start is the target. The first round gives every
-# early branch one buffer, which measures the buffer's delay. Later rounds
-# give each branch as many whole delays as its gap holds, and the last one
-# more buffer where half a delay or more is left, so that no branch
-# overshoots the target by more than half a delay.
-proc balance_gated_branches {buffer delay rounds {excluded {}}} {
-  set block [ord::get_db_block]
+proc clock_gates {{excluded {}}} {
   set gates {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[string match {ICG*} [[$inst getMaster] getName]] && ($excluded eq "" || ![string match $excluded [$inst getName]])} {
       lappend gates $inst
     }
   }
+  return $gates
+}
+
+# The target is the latest branch at the start, or a later arrival given by
+# the caller. The first round gives every early branch one buffer, which
+# measures the buffer's delay. Later rounds give each branch as many whole
+# delays as its gap holds, and the last one more buffer where half a delay or
+# more is left, so that no branch overshoots the target by more than half a
+# delay.
+proc balance_branches {branches buffer delay rounds {target 0}} {
+  set block [ord::get_db_block]
   estimate_parasitics -placement
-  set means [branch_means $gates]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set means [branch_means $branches]
+  set target [tcl::mathfunc::max $target {*}[dict values $means]]
   set added {}
   for {set round 1} {$round <= $rounds} {incr round} {
     if {[dict size $added] > 0} {
       estimate_parasitics -placement
       set previous $means
-      set means [branch_means $gates]
+      set means [branch_means $branches]
       set total 0.0
       set count 0
       dict for {name buffers} $added {
@@ -103,11 +117,12 @@ proc balance_gated_branches {buffer delay rounds {excluded {}}} {
         continue
       }
       dict set added $name $buffers
-      set gate [$block findInst $name]
-      set location [list [ord::dbu_to_microns [[$gate getBBox] xMin]] [ord::dbu_to_microns [[$gate getBBox] yMin]]]
+      set branch [$block findInst $name]
+      set input [lindex [branch_pins $branch] 0]
+      set location [list [ord::dbu_to_microns [[$branch getBBox] xMin]] [ord::dbu_to_microns [[$branch getBBox] yMin]]]
       set suffix [regsub -all {[^A-Za-z0-9_]} $name _]
       for {set index 1} {$index <= $buffers} {incr index} {
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/CLK] -location $location \
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/$input] -location $location \
           -buffer_name clkdelay_${round}_${index}_$suffix -net_name clkdelay_net_${round}_${index}_$suffix
       }
     }

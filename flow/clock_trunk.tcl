@@ -84,18 +84,11 @@ foreach half {0 1} {
 
 # TOP TREE
 # The top's own sinks hang on a copy of the tile tree, with the same buffers
-# at the same places, behind a pad chain at the centre. Each quarter buffer
-# of the copy feeds the top's sinks in its quarter of the die, whose trees
-# the tree builder makes.
-set top_root_net [odb::dbNet_create $block clktop_pad_net]
-$top_root_net setSigType CLOCK
-set pad_input [place_buffer clkpad_0 $trunk_buffer $centre $spine_y]
-[$pad_input findITerm A] connect $centre_net
-[$pad_input findITerm Y] connect $top_root_net
-set top_net [buffer_net clktop $trunk_buffer $centre $spine_y $top_root_net]
+# at the same places. Each quarter buffer of the copy feeds the top's sinks in
+# its quarter of the die, whose trees the tree builder makes.
 set region_nets {}
 foreach half {0 1} {
-  set half_net [buffer_net clktophalf_$half $trunk_buffer [lindex $half_x $half] $spine_y $top_net]
+  set half_net [buffer_net clktophalf_$half $trunk_buffer [lindex $half_x $half] $spine_y $centre_net]
   foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     lappend region_nets [buffer_net clktopquarter_$quarter $trunk_buffer [lindex $quarter_x $quarter] $spine_y $half_net]
   }
@@ -103,6 +96,15 @@ foreach half {0 1} {
 set bounds [list [expr {([lindex $quarter_x 0] + [lindex $quarter_x 1]) / 2}] \
   [expr {([lindex $quarter_x 1] + [lindex $quarter_x 2]) / 2}] \
   [expr {([lindex $quarter_x 2] + [lindex $quarter_x 3]) / 2}]]
+# The flops of a quarter hang on a tap buffer of their own beside its
+# clock gates, so that delay buffers can bring them to the gated branches.
+set flop_nets {}
+set taps {}
+foreach quarter {0 1 2 3} {
+  set tap_net [buffer_net clkflops_$quarter $trunk_buffer [lindex $quarter_x $quarter] $spine_y [lindex $region_nets $quarter]]
+  lappend flop_nets $tap_net
+  lappend taps [$block findInst clkflops_$quarter]
+}
 foreach iterm $top_sinks {
   set x [centre_x [[$iterm getInst] getBBox]]
   set region 0
@@ -112,7 +114,11 @@ foreach iterm $top_sinks {
     }
   }
   $iterm disconnect
-  $iterm connect [lindex $region_nets $region]
+  if {[string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [lindex $region_nets $region]
+  } else {
+    $iterm connect [lindex $flop_nets $region]
+  }
 }
 global_connect
 
@@ -120,7 +126,7 @@ global_connect
 # The tree builder finds nets by name and fails on names with brackets, so
 # the nets behind the clock gates are renamed first.
 set tree_nets [list [[[$block findBTerm fabric_clk] getNet] getName]]
-foreach net $region_nets {
+foreach net [concat $region_nets $flop_nets] {
   lappend tree_nets [$net getName]
 }
 foreach inst [$block getInsts] {
@@ -137,12 +143,12 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
-balance_gated_branches $clock_balance_buffer $clock_balance_delay $clock_balance_rounds {u_fabric.*}
 
-# PADDING
-# Buffers of the trunk's type ahead of the top tree's root bring the top
-# flops' mean arrival to the tile flops', which is the tile pins' mean arrival
-# plus the tiles' own mean insertion from the tile's view at SS.
+# BALANCE
+# The top's branches, its clock gates and its flop taps, are brought to the
+# tile flops' mean arrival, the tile pins' mean arrival plus the tiles' own
+# mean insertion from the tile's view at SS, or to the latest top branch if
+# that is later.
 set file [open build/mlse_tile/clock_insertion_$slow_corner.txt]
 regexp {mean ([0-9.]+)} [read $file] -> tile_insertion
 close $file
@@ -152,20 +158,8 @@ dict for {x iterms} $columns {
     lappend tile_pins "[[$iterm getInst] getName]/lane_clk"
   }
 }
-set top_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins -clock lane_clk] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "mlse_tile"} {
-    lappend top_pins [get_full_name $pin]
-  }
-}
-for {set pad 1} {$pad <= $clock_pad_limit} {incr pad} {
-  estimate_parasitics -placement
-  set target [expr {[mean_arrival $tile_pins] + $tile_insertion}]
-  set top_mean [mean_arrival $top_pins]
-  puts [format "pads %d: tile flops %.1f ps, top flops %.1f ps" [expr {$pad - 1}] $target $top_mean]
-  if {$target - $top_mean < $clock_pad_step / 2} {
-    break
-  }
-  insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins clktop/A] \
-    -location [list $centre $spine_y] -buffer_name clkpad_$pad -net_name clkpad_net_$pad
-}
+estimate_parasitics -placement
+set target [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+puts [format "tile flops' mean arrival %.1f ps" $target]
+balance_branches [concat [clock_gates {u_fabric.*}] $taps] $clock_balance_buffer $clock_balance_delay \
+  $clock_balance_rounds $target

@@ -19,12 +19,14 @@ if {$design eq "mlse_tile"} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -balance_levels -repair_clock_nets
   set_propagated_clock [all_clocks]
-  balance_gated_branches $clock_balance_buffer $clock_balance_delay $clock_balance_rounds
+  balance_branches [clock_gates] $clock_balance_buffer $clock_balance_delay $clock_balance_rounds
 } else {
   source flow/clock_trunk.tcl
 }
-set_propagated_clock [all_clocks]
+# The constraints are read again with the tree built, so that port budgets
+# count from the registers' mean clock arrival.
 set ::clock_tree_built 1
+read_sdc $sdc_file
 
 estimate_parasitics -placement
 detailed_placement

@@ -3,8 +3,8 @@ source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
 read_db build/$design/6_route.odb
+set ::clock_tree_built 1
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $rc_file
 
 # VIEWS

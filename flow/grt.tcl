@@ -3,8 +3,8 @@ source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
 read_db build/$design/5_cts.odb
+set ::clock_tree_built 1
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $rc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use

@@ -3,16 +3,14 @@ source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
 read_db build/$design/5_grt.odb
+set ::clock_tree_built 1
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $rc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # DETAILED ROUTE
 # The router's seed is fixed, so a run repeats at the same thread count.
-detailed_route -output_drc build/$design/logs/route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -or_seed 1 -verbose 1
+detailed_route -output_drc build/$design/logs/route_drc.rpt -or_seed 1 -verbose 1
 check_antennas -report_file build/$design/logs/route_antennas.rpt
 
 # FILL

@@ -18,8 +18,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # CLOCK TREE
-# The trunk and the tap's padding use one buffer type, so that the top flops'
-# arrival follows the tiles' from SS to FF.
+# Trunk, tree and delay buffers are SLVT like the tile's tree, so that the
+# top flops' arrival follows the tiles' from SS to FF.
 set min_clock_layer M4
 set clock_estimate_layer M6
 set trunk_buffer BUFx12_ASAP7_75t_SL
@@ -31,8 +31,6 @@ set clock_cluster_diameter 20
 set clock_balance_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_delay 15      ;# first guess, then measured
 set clock_balance_rounds 8
-set clock_pad_step 20
-set clock_pad_limit 24
 
 # TIMING REPAIR
 set setup_margin 10
