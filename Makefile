@@ -149,13 +149,20 @@ ci: ci-model
 	$(MAKE) -j 3 ci-tile-function ci-lane-function ci-early
 	$(MAKE) check-flow check-flow-fault check-floorplan check-floorplan-fault xcheck xcheck-fault
 
+# SUPPLY BUMPS
+# The feed points of the top's grid for sign-off, written from the grid and
+# committed.
+bumps: lane-pdn
+	BUMPS_DB=build/mlse_lane/3_pdn.odb BUMPS_OUT=signoff/mlse_lane_bumps.toml \
+	  openroad -exit -no_init flow/bumps.tcl
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the tile's whole run first, since
 # the top's run reads its verdict, then the project's own checks. It takes
 # hours and runs outside CI.
 SIGNOFF_RUN := signoff run -j 8
 
-.PHONY: signoff signoff-tile signoff-lane own-checks handoff
+.PHONY: bumps signoff signoff-tile signoff-lane own-checks handoff
 
 signoff-tile: tile-views
 	$(SIGNOFF_RUN) signoff/mlse_tile.toml --out build/signoff/mlse_tile

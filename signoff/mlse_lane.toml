@@ -1,4 +1,4 @@
-include = "signoff/mlse_lane.limits.toml"
+include = ["signoff/mlse_lane.limits.toml", "signoff/mlse_lane_bumps.toml"]
 design = "designs/mlse_lane.json"
 patience = 8
 
