@@ -134,10 +134,10 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-tile-function:
-	$(CI_SIGNOFF) signoff/mlse_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
+	$(CI_SIGNOFF) signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_function
 
 ci-lane-function:
-	$(CI_SIGNOFF) signoff/mlse_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function
+	$(CI_SIGNOFF) signoff/mlse_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function
 
 ci-flow: tile-place lane-synth
 

@@ -55,7 +55,8 @@
       "+test=lane_reset",
       "+test=fabric_reset",
       "+test=both_reset",
-      "+test=random_samples"
+      "+test=random_samples",
+      "+test=ties"
     ]
   },
   "macros": [],

@@ -235,3 +235,89 @@ with a post-cursor of 0.35 or more α swings by about ±8 codes. A step of
 shrink to 31 to 41 on one seed of eight, with a symbol error rate of 23 %,
 and 2^−9 did so on three of eight. The reset value stays at 6, which leaves
 a symbol error rate near 1e-3 on the long-reach channel.
+
+Coverage
+~~~~~~~~
+
+Coverage comes from ``signoff run CONFIG --only coverage -j 4`` over the
+bench runs of the design descriptions, the ten earlier runs and
+``test=ties``. The tile is measured where it stands in the top's bench, as
+``gen_tile[0]``. No ``[[coverage.exclude]]`` entry is used.
+
+=============  ==================  ==================  ===================  =====================
+level          lines, ten runs     lines, eleven runs  branches, ten runs   branches, eleven runs
+=============  ==================  ==================  ===================  =====================
+``mlse_tile``  116 of 116 (100 %)  116 of 116 (100 %)  32 of 32 (100 %)     32 of 32 (100 %)
+``mlse_lane``  318 of 318 (100 %)  318 of 318 (100 %)  111 of 112 (99.1 %)  111 of 112 (99.1 %)
+=============  ==================  ==================  ===================  =====================
+
+The runs were written to ``build/signoff/cov_tile`` and ``cov_lane`` for
+ten runs and to ``cov_tile_after`` and ``cov_lane_after`` for eleven. The
+``ties`` case adds no line or branch and was added for the mutants below.
+
+The one branch not reached is the saturation of the 32-bit error counter in
+``mlse_lms`` (``rtl/mlse_lms.sv:260``, the ``'1`` arm). It needs 2^32
+slicer errors, that is at least 67,108,864 valid words with every decision
+in error, and no register presets the counter. It is reachable, so we leave
+it counted rather than excluded.
+
+A coverage run takes about 4 minutes for the tile and 6 minutes for the top
+with four jobs. Almost all of it is Verilator building the instrumented
+models. The eleven runs simulate in 6.5 s together.
+
+Mutants
+~~~~~~~
+
+``ties`` has 3,902 words in two parts:
+
+* With adaptation frozen and only tap 1 set, every sample value passes
+  every position, with tap 1 at 32 for α of 0, 16, 31, 47 and 63 and at 63
+  for α of 0 and 63. Every FFE output so meets each slicer interval and its
+  rounding boundary.
+* The generator draws 20,000 random windows for each of three settings (tap
+  1 and α of 63 and 63, 63 and 40, 32 and 63) and keeps those whose own decisions change when one state of one step takes its
+  runner-up within 15, two for each step, state and pair of predecessors.
+  Each window is placed in every tile except the two end tiles, and the
+  generator checks that the model decides it as predicted. With tap 1 at 63
+  the outputs reach past the outer targets, where branch metrics saturate
+  and predecessors 0 and 3 can tie.
+
+``signoff run CONFIG --only mutants -j 4`` gave the figures below, with
+output folders under ``build/signoff``. The top's ten-run figure was
+repeated in ``mut_lane_before`` with the same draw, and the tile's comes from
+the earlier function checks.
+
+=============  ================  ===================  ================  ================
+level          caught, ten runs  caught, eleven runs  control logic     run, eleven runs
+=============  ================  ===================  ================  ================
+``mlse_tile``  27 of 30          30 of 30             not drawn         ``cov_mut_tile``
+``mlse_lane``  22 of 30          25 of 30             17 of 20 in both  ``cov_mut_lane``
+=============  ================  ===================  ================  ================
+
+At the top ``ties`` caught the slicer rounding constant (16 changed to 17,
+so a fraction of 17 rounds down) in tile 2, and two compare-tree terms of
+the add-compare-select in tiles 6 and 12. At tile level it caught three
+compare-tree terms of the add-compare-select that no other run caught, and
+one more tile mutant was proved equivalent and replaced. The top stays
+below its 85 % bar, because no legal input reveals its five other
+survivors:
+
+* Survivor 2 changes the step-1 compare of state 1 only where d1 ≥ d0 and
+  d3 < d2. The four targets of one state increase with the previous
+  symbol, so no sample gives that order.
+* Survivor 5 removes a carry term at bit 12 of the first row into the P2
+  tree, but that row only holds bits 0 to 10, so the term is always 0.
+* Survivors 9 and 104 hold the error counter's clock gate enable on, and
+  the counter's own enable keeps its value.
+* Survivor 14 holds one clock gate's scan enable off, and ``scan_en`` is 0
+  in functional mode.
+* Survivor 18 removes the fabric reset of the acknowledge synchronizer.
+  Its output then follows the acknowledge, which has fallen before a fabric
+  reset of the specified length ends.
+
+The two other control survivors need timing that the interface leaves open.
+Survivor 94 performs a command in the rest of its request rather than in
+its first cycle, which repeats the command with the same result while
+``adc_valid`` is low. Survivor 108 copies the snapshot early, which shows
+only while ``SNAP_BUSY`` is 1. The tool's search for changes that no output
+uses did not run at the top, because the design is too large.

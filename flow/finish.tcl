@@ -7,6 +7,38 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_file
 
+# STALE PORT DRIVERS
+# A scan output that the RTL tied low keeps its port buffer and tie after the
+# chain takes over the port. They drive a net that still has the port's name
+# but no longer reaches it, which a written netlist shows as a second driver
+# of the port, so they are removed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set stale [$block findNet [$bterm getName]]
+  if {$stale eq "NULL" || $stale eq [$bterm getNet] || [llength [$stale getBTerms]] > 0} {
+    continue
+  }
+  while {$stale ne "NULL" && [llength [$stale getITerms]] == 1} {
+    set driver [[lindex [$stale getITerms] 0] getInst]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts "removing [$driver getName] ([[$driver getMaster] getName]), which drives only [$stale getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $stale
+    set stale NULL
+    if {[llength $inputs] == 1} {
+      set net [lindex $inputs 0]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set stale $net
+      }
+    }
+  }
+}
+
 # VIEWS
 # Written ahead of the extraction, which drops the router's patches.
 write_db build/$design/final.odb

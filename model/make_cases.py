@@ -4,9 +4,10 @@ from pathlib import Path
 import numpy as np
 
 from channel import LONG_REACH, SHORT_REACH, Channel
-from lane_model import (ALPHA_ACC_MAX, EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_MU_ALPHA, INIT_MU_TAP, INIT_TAPS,
-                        NUM_TAPS, SAMPLE_MAX, SAMPLE_MIN, TAP_ACC_MAX, TAP_ACC_MIN, WORD_SAMPLES, Lane,
-                        pack_samples)
+from lane_model import (ALPHA_ACC_MAX, EQ_MAX, EQ_MIN, FIRST_OWN_STEP, INIT_ALPHA, INIT_MU_ALPHA, INIT_MU_TAP,
+                        INIT_TAPS, LAST_OWN_STEP, METRIC_MASK, NUM_TAPS, NUM_TILES, PACKAGE, SAMPLE_MAX, SAMPLE_MIN,
+                        STAGE, TAP_ACC_MAX, TAP_ACC_MIN, TILE_POSITIONS, WINDOW_STEPS, WORD_SAMPLES, Lane,
+                        branch_metric, metric_less, min_of_four, pack_samples, round_saturate, targets)
 
 CASES_PATH = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -27,6 +28,8 @@ ID_VALUE = 0x4D4C_0100 | NUM_TAPS
 CTRL_RESET = int(INIT_MU_ALPHA) << 8 | int(INIT_MU_TAP) << 4
 CTRL_MASK = 0xFF1
 ALL = 0xFFFF_FFFF
+
+MAIN_TAP = PACKAGE["INIT_MAIN_TAP"]
 
 LANE_RESET_CYCLES = 10
 FABRIC_RESET_CYCLES = 4
@@ -272,6 +275,80 @@ def full_scale_words(seed, count):
 
 def steady_words(value, count):
     return np.full((count, WORD_SAMPLES), value, dtype=np.int64)
+
+
+def sweep_words(count):
+    # every sample value at every position within 128 words
+    return (np.arange(count)[:, None] + 37 * np.arange(WORD_SAMPLES)[None, :]) % 128 + SAMPLE_MIN
+
+
+def main_tap_only(value):
+    return [value if k == MAIN_TAP else 0 for k in range(NUM_TAPS)]
+
+
+# TRELLIS WINDOWS
+
+# Own decisions of the trellis for windows of FFE outputs, with the candidates and the state entering each step.
+# forced = (step, state, predecessors) overrides the compares of one state, and entry starts at that step.
+def window_decisions(windows, alpha, forced=None, entry=None):
+    count = len(windows)
+    table = targets(np.full(count, alpha))
+    if entry is None:
+        first = 2
+        metric = branch_metric(windows[:, 0, None, None], table).min(axis=-1)
+        survivor = np.zeros((count, 4, TILE_POSITIONS), dtype=np.int64)
+    else:
+        first = forced[0]
+        metric, survivor = entry
+    candidates = {}
+    entries = {}
+    rows = np.arange(count)[:, None]
+    for step in range(first, WINDOW_STEPS + 1):
+        entries[step] = (metric, survivor)
+        candidate = (metric[:, None, :] + branch_metric(windows[:, step - 1, None, None], table)) & METRIC_MASK
+        candidates[step] = candidate
+        winner = min_of_four(candidate, metric_less)
+        if forced is not None and forced[0] == step:
+            winner[:, forced[1]] = forced[2]
+        metric = candidate[rows, np.arange(4)[None, :], winner]
+        survivor = survivor[rows, winner]
+        if FIRST_OWN_STEP <= step <= LAST_OWN_STEP:
+            survivor[:, :, step - FIRST_OWN_STEP] = np.arange(4)
+    best = min_of_four(metric, metric_less)
+    return survivor[np.arange(count), best], candidates, entries
+
+
+def best_two(candidate):
+    best = min_of_four(candidate, metric_less)
+    rest = candidate.copy()
+    best_value = np.take_along_axis(candidate, best[:, None], axis=1)
+    np.put_along_axis(rest, best[:, None], (best_value + 255) & METRIC_MASK, axis=1)
+    second = min_of_four(rest, metric_less)
+    margin = (np.take_along_axis(candidate, second[:, None], axis=1) - best_value)[:, 0] & METRIC_MASK
+    return best, second, margin
+
+
+# Random sample windows whose decisions change when one state of one step takes its runner-up, kept for every
+# step, state and pair of predecessors.
+def turning_windows(generator, main, alpha, per_pair, pool=20000, margin=15):
+    samples = generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, (pool, WINDOW_STEPS))
+    windows = round_saturate(main * samples)
+    decisions, candidates, entries = window_decisions(windows, alpha)
+    chosen = set()
+    for step in range(2, WINDOW_STEPS + 1):
+        metric, survivor = entries[step]
+        for state in range(4):
+            best, second, difference = best_two(candidates[step][:, state])
+            near = np.flatnonzero(difference <= margin)
+            changed, _, _ = window_decisions(windows[near], alpha, (step, state, second[near]),
+                                             (metric[near], survivor[near]))
+            turning = near[(changed != decisions[near]).any(axis=1)]
+            pair = np.minimum(best[turning], second[turning]) * 4 + np.maximum(best[turning], second[turning])
+            for value in np.unique(pair):
+                chosen.update(int(index) for index in turning[pair == value][:per_pair])
+    order = sorted(chosen)
+    generator.shuffle(order)
+    return samples[order], decisions[order]
 
 
 # CASES
@@ -559,7 +636,46 @@ def random_samples():
         case.check_snapshot()
     return case
 
-CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_samples]
+
+def ties():
+    case = Case("ties")
+    generator = np.random.default_rng(909)
+
+    # slicer: every equalized value at every position, frozen, for targets across the range of alpha
+    for main, alpha in [(32, 0), (32, 16), (32, 31), (32, 47), (32, 63), (63, 0), (63, 63)]:
+        case.load(main_tap_only(main), alpha, True, INIT_MU_TAP, INIT_MU_ALPHA)
+        case.words(sweep_words(152))
+        case.check_snapshot()
+
+    # trellis: windows whose decisions turn on one compare, each in every tile but the two at the ends
+    for main, alpha in [(63, 63), (63, 40), (32, 63)]:
+        windows, decisions = turning_windows(generator, main, alpha, 2)
+        stream = [generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, WORD_SAMPLES)]
+        placed = []
+        for window, expected in zip(windows, decisions):
+            for phase in range(3):
+                word = generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, WORD_SAMPLES)
+                for tile in range(1 + phase, NUM_TILES - 1, 3):
+                    word[4 * tile - 4:4 * tile + 8] = window
+                    placed.append((len(stream), tile, expected))
+                stream.append(word)
+        stream.append(generator.integers(SAMPLE_MIN, SAMPLE_MAX + 1, 24 * WORD_SAMPLES))
+
+        # Each sample moves ahead of its output by the main tap's delay.
+        samples = np.concatenate(stream)
+        samples = np.append(samples[MAIN_TAP:], [0] * MAIN_TAP).reshape(-1, WORD_SAMPLES)
+        case.load(main_tap_only(main), alpha, True, INIT_MU_TAP, INIT_MU_ALPHA)
+        decided = []
+        for word in samples:
+            case.word(word)
+            decided.append(case.lane.sel_symbol.copy())
+        for index, tile, expected in placed:
+            assert np.array_equal(decided[index + STAGE["SEL"] - 1][tile], expected), "ties: window misplaced"
+        case.check_snapshot()
+    return case
+
+
+CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_samples, ties]
 
 README = """\
 Test cases
@@ -598,6 +714,7 @@ PURPOSE = {
     "fabric_reset": "fabric resets in mid-traffic with an access right after, lane unaffected",
     "both_reset": "both resets together after adaptation, then traffic from the reset values",
     "random_samples": "uniform random samples with random frozen taps and with small adapting taps, for every slicer and compare outcome",
+    "ties": "every FFE output value at every position with frozen targets, trellis windows that turn on one compare",
 }
 
 
