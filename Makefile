@@ -125,6 +125,8 @@ clean-lane:
 # placement, then the early sign-off of both levels and the project's own
 # checks.
 include flow/checks.mk
+include tests/scan/scan.mk
+include flow/reports/reports.mk
 
 CI_SIGNOFF := signoff run -j 5
 
@@ -172,6 +174,14 @@ signoff-lane: lane-finish signoff-tile
 
 signoff: signoff-lane
 	$(MAKE) own-checks
+
+# The project's own checks on the final databases, each with its fault.
+own-checks:
+	$(MAKE) scan-flush SCAN_LANE_REQUIRED=1
+	$(MAKE) scan-flush-fault
+	$(MAKE) -j 3 reports
+	$(MAKE) -j 3 reports-fault
+	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff

@@ -1,0 +1,112 @@
+Clock trees
+===========
+
+Both trees are built by ``make tile-cts`` and ``make lane-cts``
+(``flow/cts.tcl``, 8 threads for the tile, 4 for the top trials). Figures
+are at SS with placement parasitics and the clock wires estimated on M5
+(tile) or M6 (top), unless a line says otherwise.
+
+Tile
+----
+
+The stock tree builder makes the tree of ``lane_clk`` to the 37 clock gates
+and the trees behind each gate. Its own latency balancing puts delay
+buffers on the root's branches from a poor estimate, and the branches
+behind the gates came out from 237 to 278 ps in LVT. Removing its delay
+buffers, changing the clustering or the level balancing left a spread of
+80 to 100 ps between the earliest and the latest flop (five trials). The
+large trellis groups (about 240 flops) and the small FFE groups traded
+places as the latest, so no setting of the builder served.
+
+We therefore balance the branches ourselves (``flow/clock_balance.tcl``).
+The mean arrival behind each clock gate is measured, and buffers are put
+ahead of the gate of every early branch until its mean is within half a
+buffer's delay of the latest branch. Ahead of the gate each buffer drives
+one pin next to it, so every buffer adds the same delay. A first attempt
+put the buffers after the gate, where they drive the branch's wire, and
+their delay varied so much that the target rose by a buffer every round.
+
+With SLVT clock buffers in place of LVT the tree is about 37 ps shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - branch means (ps)
+     - flop latency (ps)
+     - skew (ps)
+     - hold buffers
+     - WNS after repair (ps)
+   * - LVT, builder alone
+     - 237 to 278
+     - 186 to 282
+     - 97
+     - 3,487
+     - -247 (output budget 200 ps after the clock)
+   * - LVT, balanced
+     - 262 to 286
+     - 227 to 292
+     - 65
+     - not repaired
+     - -36
+   * - SLVT, balanced, final settings
+     - 226 to 246
+     - 197 to 253
+     - 56
+     - 2,843
+     - +0.3
+
+Skew here is the latest late arrival against the earliest early one, so
+it holds the 5 % derates (about 22 ps at this latency). The balanced
+means lie within 20 ps.
+
+The first tree showed that the tile's output budget, 200 ps after the
+clock at the pin, could not hold a tree of 250 ps. The budgets now count
+from the clock at the tile pin with the tree included: outputs by 470 ps
+(output delay 500 ps), inputs 550 ps, ``pipe_en`` 400 ps. The flow's
+``scan_en`` was timed from the clock edge, which asked hold repair to delay
+its tree to every scan flop. It is now given a settled arrival a period
+either side of the edge in the flow's own mode, and the hold buffers fell
+from 3,487 to 2,843. Most of the rest sit on the 204 input ports, whose
+110 ps minimum against a tree of 150 ps at FF is the designed margin, and
+on 217 scan-in paths.
+
+Top
+---
+
+The top's tree is built by ``flow/clock_trunk.tcl``. A buffer at the west
+pin and one repeater take ``lane_clk`` to the spine's centre. Two half and
+four quarter buffers split it into equal branches, and each quarter
+buffer drives the four tile pins of its two columns. A copy of the half
+and quarter buffers at the same places feeds the top's own sinks, split by
+quarter into its clock gates and a tap buffer for its plain flops, whose
+trees the tree builder makes. The top's branches are then balanced to the
+tile flops' mean arrival, the tile pins' mean arrival plus the tile's mean
+insertion from its view at SS.
+
+Trials on a placed top with tile views from the routed tile's global-route
+database (``build`` trial folder, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tile pins (ps)
+     - top branches (ps)
+     - result
+   * - one tree for all top flops from a tap at the centre
+     - 457
+     - 434 to 459 before the tap moved
+     - the top's tree alone took 438 ps across the die
+   * - quarter taps, two pad buffers at the centre
+     - 284
+     - 461 to 605
+     - top flops 40 ps after the tile flops before any pad
+   * - quarter taps, gates and flop taps balanced
+     - 286
+     - 518 to 533, tile flops at 516
+     - setup +4.0 ps and hold +9.5 ps after repair
+
+The first trial also showed that the top's constraints must be read again
+once the tree is built: before that, the ADC and decision budgets counted
+from an ideal clock and showed -383 ps of setup and -338 ps of hold.
