@@ -145,6 +145,9 @@ random_samples  1500   uniform random samples under random frozen taps with samp
                        that keep the FFE off its clamp, then small taps adapting with
                        steps of 2^−2, for slicer intervals, compare outcomes and
                        compressor carries that converged traffic leaves alone
+ties            3902   every sample value through the slicer with adaptation frozen, then
+                       trellis windows that the model decides within a margin of 15 of a
+                       tie between two predecessors, in every tile but the two end ones
 ==============  =====  ==================================================================
 
 The generator checks its own cases as it writes them. ``saturate`` fails
@@ -155,7 +158,7 @@ Model tests
 -----------
 
 ``python3 -m pytest model/test_lane_model.py`` runs the model's own tests
-in under 30 s on two cores.
+in about 31 s on two cores.
 
 ==========================================  ============================================================
 test                                        checks

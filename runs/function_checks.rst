@@ -62,3 +62,34 @@ The top's mutant score is listed in ``signoff/pending``.
 
 The whole CI sequence took 21 minutes on a clean clone with 15 cores, most
 of it in the top's mutants (15 minutes).
+
+Ties case and coverage
+----------------------
+
+A later case, ``ties``, sweeps every sample value through the slicer with
+adaptation frozen, and feeds the trellis windows that the model decides
+within a margin of 15 of a tie between two predecessors, two for each
+step, state and pair. It killed survivors 22, 28 and 29 on four generator
+seeds, and at the tile level three compare mutants that no other run
+caught.
+
+=====================  ==============  ====================
+level                  caught of 30    control logic
+=====================  ==============  ====================
+``mlse_tile``          30              not drawn
+``mlse_lane``          25              17 of 20
+=====================  ==============  ====================
+
+The five survivors left show at no output within the specification.
+Survivor 2 needs an order of the four path distances that the targets'
+monotone order rules out. Survivor 5 removes a carry into bit 12 of a row
+that holds bits 0 to 10. Survivors 9 and 104 hold the error counter's clock
+gate enable on, and the counter's own enable keeps its value. Survivor 14
+holds ``scan_en`` off, which the functional mode fixes at 0. The top stays
+at 83 % against its 85 % bar in ``signoff/pending``.
+
+``signoff run --only coverage`` reads 116 of 116 lines and 32 of 32
+branches at the tile, and 318 of 318 lines and 111 of 112 branches at the
+top. The branch left is the saturation of the 32-bit error counter, which
+needs 2^32 slicer errors. Coverage now runs in CI with the other function
+checks.
