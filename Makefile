@@ -26,7 +26,7 @@ GDS_tile :=
 GDS_lane := build/mlse_tile/final.gds
 
 .PHONY: all tile lane kit clean-tile clean-lane tile-views
-.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts grt route finish,$(level)-$(stage)))
+.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts grt route eco finish,$(level)-$(stage)))
 
 all: lane
 
@@ -91,11 +91,19 @@ tile-route lane-route: %-route: %-grt
 	  flow/route.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
 	  $(OPENROAD) flow/route.tcl
 
+# ROUTING REPAIR
+# The nets of the router's last violations are routed again on the routed
+# database.
+tile-eco lane-eco: %-eco: %-route
+	@$(STAGE) $(LEVEL_$*) eco build/$(LEVEL_$*)/6_eco.odb \
+	  flow/eco.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
+	  $(OPENROAD) flow/eco.tcl
+
 # FINISH
 # Extraction, reports, the final database, netlist and DEF, then the GDS.
-tile-finish lane-finish: %-finish: %-route
+tile-finish lane-finish: %-finish: %-eco
 	@$(STAGE) $(LEVEL_$*) finish build/$(LEVEL_$*)/final.odb \
-	  flow/finish.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
+	  flow/finish.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_eco.odb $(VIEWS_$*) -- \
 	  $(OPENROAD) flow/finish.tcl
 	@$(STAGE) $(LEVEL_$*) gds build/$(LEVEL_$*)/final.gds \
 	  flow/gds.sh build/$(LEVEL_$*)/final.def $(GDS_$*) -- \

@@ -2,7 +2,7 @@ source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
-read_db build/$design/6_route.odb
+read_db build/$design/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_file
