@@ -43,4 +43,17 @@ if {[llength $nets] > 0} {
   global_connect
 }
 
+# FILL
+# Fillers and decaps of all three flavours, since a gap beside an RVT clock
+# gate or an SLVT cell takes a filler of its own implant.
+set fillers {}
+foreach flavour {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
 write_db build/$design/6_eco.odb

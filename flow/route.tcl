@@ -10,16 +10,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # DETAILED ROUTE
 # The router's seed is fixed, so a run repeats at the same thread count. The
-# tile reached 3 violations by the 17th iteration and kept them through the
-# 25th at two minutes an iteration, so the router stops at the 20th and the
-# repair stage takes what is left.
+# tile reached 14 violations by the 10th iteration and 3 by the 17th, which it
+# kept through the 25th at two minutes an iteration, so the router stops at
+# the 12th and the repair stage routes the nets of what is left.
 detailed_route -output_drc build/$design/logs/route_drc.rpt -or_seed 1 -verbose 1 \
-  -droute_end_iter 20
+  -droute_end_iter 12
 check_antennas -report_file build/$design/logs/route_antennas.rpt
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 write_db build/$design/6_route.odb
