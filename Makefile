@@ -92,7 +92,7 @@ tile-route lane-route: %-route: %-grt
 	  $(OPENROAD) flow/route.tcl
 
 # ROUTING REPAIR
-# The nets of the router's last violations are routed again on the routed
+# Counts the router's last violations and places the fill on the routed
 # database.
 tile-eco lane-eco: %-eco: %-route
 	@$(STAGE) $(LEVEL_$*) eco build/$(LEVEL_$*)/6_eco.odb \

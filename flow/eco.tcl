@@ -10,38 +10,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 
 # ROUTER VIOLATIONS
-# The nets that the router's last report names lose their wires and are
-# routed again, with the router's own repair around them.
+# The router's last report is counted here. Routing its nets again in this
+# session took the tile from 14 violations to 25 after six iterations of the
+# whole design, so they are left for a repair of their own.
 set file [open build/$design/logs/route_drc.rpt]
-set report [read $file]
+set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
-set nets {}
-foreach line [split $report \n] {
-  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    continue
-  }
-  foreach source $sources {
-    regsub {^net:} $source {} name
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $name] < 0} {
-      lappend nets $name
-    }
-  }
-}
-puts "router violations name [llength $nets] signal nets: $nets"
-
-if {[llength $nets] > 0} {
-  global_route -start_incremental
-  foreach name $nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc build/$design/logs/eco_drc.rpt -or_seed 1 -verbose 1
-  global_connect
-}
+puts "router violations left: $violations"
 
 # FILL
 # Fillers and decaps of all three flavours, since a gap beside an RVT clock

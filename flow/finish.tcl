@@ -74,13 +74,13 @@ foreach corner [list $slow_corner $fast_corner] {
 # SUPPLY DROP
 # The tile is fed along its M5 pins. The top is fed from bumps on the M9
 # straps, one rail every 50 um and 16 um pads.
-report_power
+report_power -scene $slow_corner
 if {$design eq "mlse_tile"} {
-  analyze_power_grid -net VDD -source_type STRAPS
-  analyze_power_grid -net VSS -source_type STRAPS
+  analyze_power_grid -net VDD -corner $slow_corner -source_type STRAPS
+  analyze_power_grid -net VSS -corner $slow_corner -source_type STRAPS
 } else {
   set_pdnsim_source_settings -bump_dx $bump_pitch -bump_dy $bump_pitch -bump_size $bump_size
-  analyze_power_grid -net VDD -source_type BUMPS
-  analyze_power_grid -net VSS -source_type BUMPS
+  analyze_power_grid -net VDD -corner $slow_corner -source_type BUMPS
+  analyze_power_grid -net VSS -corner $slow_corner -source_type BUMPS
 }
 report_design_area

@@ -19,10 +19,13 @@ set max_routing_layer M7
 
 # CLOCK TREE
 # Trunk, tree and delay buffers are SLVT like the tile's tree, so that the
-# top flops' arrival follows the tiles' from SS to FF.
-set min_clock_layer M4
+# top flops' arrival follows the tiles' from SS to FF. Clock wires stay on
+# M6 and M7: with M4 allowed, the global route put the trunk's centre and
+# half branches at 120 and 165 ps a stage. The trunk's buffers drive up to
+# four branches of 132 um each, so they are the strongest buffer.
+set min_clock_layer M6
 set clock_estimate_layer M6
-set trunk_buffer BUFx12_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_repeater_distance 135
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
