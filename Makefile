@@ -1,8 +1,13 @@
-THREADS ?= 4
+# THREADS
+# Routing results depend on the thread count, which is pinned for each level
+# and is part of every stage's input record.
+THREADS_tile := 8
+THREADS_lane := 12
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAGE := sh flow/stage.sh
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_tile := openroad -exit -no_init -threads $(THREADS_tile)
+OPENROAD_lane := openroad -exit -no_init -threads $(THREADS_lane)
 RTL := rtl/mlse_pkg.sv $(filter-out rtl/mlse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 LEVEL_tile := mlse_tile
@@ -58,38 +63,38 @@ tile-floorplan lane-floorplan: %-floorplan: %-synth
 	@$(STAGE) $(LEVEL_$*) floorplan build/$(LEVEL_$*)/2_floorplan.odb \
 	  flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(STAGE_CONFIG_$*) $(SDC_$*) \
 	  build/$(LEVEL_$*)/synth.v $(VIEWS_$*) -- \
-	  $(OPENROAD) flow/floorplan.tcl
+	  $(OPENROAD_$*) flow/floorplan.tcl
 
 # POWER GRID
 tile-pdn lane-pdn: %-pdn: %-floorplan
 	@$(STAGE) $(LEVEL_$*) pdn build/$(LEVEL_$*)/3_pdn.odb \
 	  flow/pdn.tcl $(STAGE_CONFIG_$*) build/$(LEVEL_$*)/2_floorplan.odb -- \
-	  $(OPENROAD) flow/pdn.tcl
+	  $(OPENROAD_$*) flow/pdn.tcl
 
 # PLACEMENT
 tile-place lane-place: %-place: %-pdn
 	@$(STAGE) $(LEVEL_$*) place build/$(LEVEL_$*)/4_place.odb \
 	  flow/place.tcl flow/scan_stitch.tcl $(STAGE_CONFIG_$*) $(SDC_$*) \
 	  build/$(LEVEL_$*)/3_pdn.odb $(VIEWS_$*) -- \
-	  $(OPENROAD) flow/place.tcl
+	  $(OPENROAD_$*) flow/place.tcl
 
 # CLOCK TREE
 tile-cts lane-cts: %-cts: %-place
 	@$(STAGE) $(LEVEL_$*) cts build/$(LEVEL_$*)/5_cts.odb \
 	  flow/cts.tcl $(CTS_SCRIPTS_$*) flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/4_place.odb $(VIEWS_$*) -- \
-	  $(OPENROAD) flow/cts.tcl
+	  $(OPENROAD_$*) flow/cts.tcl
 
 # GLOBAL ROUTE
 tile-grt lane-grt: %-grt: %-cts
 	@$(STAGE) $(LEVEL_$*) grt build/$(LEVEL_$*)/5_grt.odb \
 	  flow/grt.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_cts.odb $(VIEWS_$*) -- \
-	  $(OPENROAD) flow/grt.tcl
+	  $(OPENROAD_$*) flow/grt.tcl
 
 # DETAILED ROUTE
 tile-route lane-route: %-route: %-grt
 	@$(STAGE) $(LEVEL_$*) route build/$(LEVEL_$*)/6_route.odb \
 	  flow/route.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
-	  $(OPENROAD) flow/route.tcl
+	  $(OPENROAD_$*) flow/route.tcl
 
 # ROUTING REPAIR
 # Counts the router's last violations and places the fill on the routed
@@ -97,14 +102,14 @@ tile-route lane-route: %-route: %-grt
 tile-eco lane-eco: %-eco: %-route
 	@$(STAGE) $(LEVEL_$*) eco build/$(LEVEL_$*)/6_eco.odb \
 	  flow/eco.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
-	  $(OPENROAD) flow/eco.tcl
+	  $(OPENROAD_$*) flow/eco.tcl
 
 # FINISH
 # Extraction, reports, the final database, netlist and DEF, then the GDS.
 tile-finish lane-finish: %-finish: %-eco
 	@$(STAGE) $(LEVEL_$*) finish build/$(LEVEL_$*)/final.odb \
 	  flow/finish.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_eco.odb $(VIEWS_$*) -- \
-	  $(OPENROAD) flow/finish.tcl
+	  $(OPENROAD_$*) flow/finish.tcl
 	@$(STAGE) $(LEVEL_$*) gds build/$(LEVEL_$*)/final.gds \
 	  flow/gds.sh build/$(LEVEL_$*)/final.def $(GDS_$*) -- \
 	  sh flow/gds.sh $(LEVEL_$*) $(MACROS_$*)
@@ -119,7 +124,7 @@ tile-views: tile-finish
 	@for corner in SS TT FF; do \
 	  $(STAGE) mlse_tile views_$$corner build/mlse_tile/mlse_tile_$$corner.lib \
 	    flow/abstract.tcl $(CONFIG_tile) $(SDC_tile) $(TILE_VIEW_ODB) build/mlse_tile/final.spef -- \
-	    env CORNER=$$corner STAGE=$(basename $(notdir $(TILE_VIEW_ODB))) $(OPENROAD) flow/abstract.tcl || exit 1; \
+	    env CORNER=$$corner STAGE=$(basename $(notdir $(TILE_VIEW_ODB))) $(OPENROAD_tile) flow/abstract.tcl || exit 1; \
 	done
 
 clean-tile:
