@@ -76,14 +76,22 @@ First review
      - moderate
      - 270 ps top and 290 ps tile, redone from the first tile tree.
      - Clock latency report at every corner (after clock tree synthesis).
-       Outcome: not run yet.
+       Outcome: the tile's tree, SLVT with its gated branches balanced,
+       takes 210 ps at SS (sign-off, skew 26 ps). On the placed top the
+       tile pins see about 268 ps and the tile flops 478 ps (estimate).
+       The report across both levels has not run, since the top is not
+       routed.
    * - DR8
      - Top flops padded with delay cells drift from the tiles between SS
        and FF.
      - moderate
      - Padding with the trunk's buffer type, 110 ps minimum input delay on
        the tile's inputs.
-     - Flat hold timing at FF; sign-off clocks check. Outcome: not run yet.
+     - Flat hold timing at FF; sign-off clocks check. Outcome: the top's
+       branches are brought to the tile flops' mean by SLVT buffers, the
+       flavour of both trees. On the placed top its gated branches came
+       out later than the tile flops (510 to 525 ps against 478 ps), so no
+       branch needed padding. Flat hold at FF has not run.
    * - DR9
      - Register writes after a load change what the lane takes.
      - moderate

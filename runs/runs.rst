@@ -71,3 +71,30 @@ overflow and DRC have no figure until the clock tree and routing run.
      - not run
      - die 530.5 x 277.3 µm, 89 % with the tiles
      - top placement
+   * - tile clock tree, SLVT, balanced branches
+     - clock tree
+     - +0.3
+     - 0
+     - +8.4 ps at FF, 2,843 hold buffers
+     - not run
+     - not run
+     - 5,188 µm², 64 %
+     - clock trees
+   * - tile global route
+     - global route
+     - -3.1
+     - -4.9
+     - +9.2 ps at FF
+     - 0
+     - not run
+     - 38.9 % of the routing resources in use
+     - tile routing
+   * - tile routed, 12 router iterations
+     - GDS, whole ``signoff run``
+     - +5.0 (sign-off: slack PASS in both modes at every corner)
+     - 0
+     - +6.9 ps at FF (sign-off: PASS)
+     - 0
+     - 14 router violations; sign-off ``routing`` and ``lvs`` fail on them
+     - 5,154 µm² of cells
+     - tile routing

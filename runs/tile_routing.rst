@@ -1,0 +1,104 @@
+Tile routing
+============
+
+The tile was taken from its clock tree through global route, detailed
+route, fill, extraction and GDS with ``make tile-views`` (OpenROAD, 8
+threads), and then judged by a whole ``signoff run
+signoff/mlse_tile.toml -j 4``.
+
+Global route
+------------
+
+Global routing on M2 to M5 needed its extra iterations and ended with no
+overflow. M2 and M3 carry most of the wiring, and M5, where the supply
+straps stand every 1.2 µm, has room to spare.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        196540   110256     56.10 %   0
+   M3        227772   122897     53.96 %   0
+   M4        192264    44732     23.27 %   0
+   M5        154512    21757     14.08 %   0
+
+Repair on the global route's parasitics left -3.1 ps of setup at SS and
++9.2 ps of hold at FF in the flow's own mode.
+
+Detailed route
+--------------
+
+The first full run of the router reached 3 violations by its 17th
+iteration and kept them through the 25th at two minutes an iteration, when
+it was stopped. The router now stops at its 12th iteration, where the tile
+had 14 violations. Routing the nets of those violations again in a second
+session ran over the whole design and stood at 25 violations after six
+iterations, so that repair was dropped and the violations are left. All
+of them lie in two small areas, around (58 µm, 79 µm) and near the bottom
+edge, and several are between a signal and the VDD or VSS rail on M3.
+A first run also lost its result when the filler step stopped on the RVT
+clock gates (``DPL-0050 No fillers found for RVTN``); the database is now
+written before any fill, and fill takes fillers of all three flavours.
+
+Sign-off
+--------
+
+``signoff run`` on the routed tile (``build/signoff/mlse_tile``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  equiv        5 of 5 items passed
+   FAIL  routing      4 of 11 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 2 shorts: _03186_ to net884, net62 to the inside of u_trellis...sample[0]_reg
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out
+   SIGNOFF FAIL mlse_tile (not signed off): 23 passed; failed: routing, lvs, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - sign-off
+   * - setup slack
+     - 0
+     - +5.0 ps
+   * - hold slack
+     - 0
+     - +7.7 ps
+   * - clock latency at SS
+     - 290 ps (the plan's tile share)
+     - 210 ps
+   * - clock skew
+     - 40 ps (the plan's tile share)
+     - 26 ps
+   * - port registers against the mean
+     - 50 ps
+     - 11 ps
+   * - clock slew at TT
+     - 60 ps
+     - 42 ps
+   * - static drop
+     - 0.5 %
+     - 0.093 % at 28 mW
+   * - cells
+     - 50,000 (locked)
+     - 32,965 synthesized
+
+The failures have three causes. The router's 14 violations show as
+``routing`` items and as the two shorts in ``lvs``. The ``scan_out`` port
+has no buffer: the finish stage removes the port buffer and tie that the
+RTL's tied-low output left behind after the chain took the port (the scan
+flush found them as a second driver of the port), and the chain's last
+flop now drives the port directly. The fix is a buffer on that port in the
+placement stage's scan stitch, which sends the tile through placement
+again. ``record`` wants the run's figures in ``runs/signoff.csv``, which a
+``--record`` run writes.
+
+The project's scan flush (``make scan-flush-tile``) passes on the final
+netlist: 3,796 flops in one chain, the pattern through in 83 s.
