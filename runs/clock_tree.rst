@@ -110,3 +110,13 @@ database (``build`` trial folder, not kept):
 The first trial also showed that the top's constraints must be read again
 once the tree is built: before that, the ADC and decision budgets counted
 from an ideal clock and showed -383 ps of setup and -338 ps of hold.
+
+With the routed tile's views (``make lane-cts``, 12 threads), the tile
+flops' mean arrival is 478 ps at SS: the tile pins at about 268 ps and the
+tile's own mean insertion of 210 ps. The top's gated branches spread from
+323 to 525 ps after the tree builder and from 510 to 525 ps after four
+rounds of balance buffers, so they end up to 47 ps later than the tile
+flops, and no branch needed padding. Repair then gave +5.2 ps of setup in
+the functional mode and +9.6 ps of hold, with 2,621 hold buffers. The
+top's global route was still removing overflow (its 28th extra iteration
+of 50, with clock wires on M6 and M7) when this record was written.
