@@ -97,8 +97,9 @@ RTL's tied-low output left behind after the chain took the port (the scan
 flush found them as a second driver of the port), and the chain's last
 flop now drives the port directly. The fix is a buffer on that port in the
 placement stage's scan stitch, which sends the tile through placement
-again. ``record`` wants the run's figures in ``runs/signoff.csv``, which a
-``--record`` run writes.
+again. ``record`` wanted the run's figures in ``runs/signoff.csv``. A second
+whole run with ``--record`` (``build/signoff/mlse_tile_record``) wrote them,
+with the same verdict on every other check.
 
 The project's scan flush (``make scan-flush-tile``) passes on the final
 netlist: 3,796 flops in one chain, the pattern through in 83 s.
