@@ -118,5 +118,7 @@ tile's own mean insertion of 210 ps. The top's gated branches spread from
 rounds of balance buffers, so they end up to 47 ps later than the tile
 flops, and no branch needed padding. Repair then gave +5.2 ps of setup in
 the functional mode and +9.6 ps of hold, with 2,621 hold buffers. The
-top's global route was still removing overflow (its 28th extra iteration
-of 50, with clock wires on M6 and M7) when this record was written.
+top's global route, with clock wires on M6 and M7, was still removing
+overflow at its 43rd extra iteration of 50 and was stopped there. A trial
+with clock wires from M4 up had cleared its overflow, with the trunk's
+centre and half branches at 120 and 165 ps a stage.

@@ -60,7 +60,10 @@ the functional mode.
 * The tile's 14 router violations and the buffer at its `scan_out` port
   (`signoff/pending`). The router held 3 violations from its 17th to its
   25th iteration; a repair stage of its own is still to be written.
-* The top's routing, GDS and whole `signoff run`, the top's IR drop from
+* The top's global route: with clock wires on M6 and M7 it was still
+  removing overflow at its 43rd extra iteration of 50 and was stopped; an
+  earlier trial with clock wires from M4 cleared its overflow. Then the
+  top's routing, GDS and whole `signoff run`, the top's IR drop from
   the bump model (`signoff/mlse_lane_bumps.toml`), and the project's
   flat timing, clock latency report and top-level scan flush, which need
   the routed top.
