@@ -46,6 +46,13 @@ foreach corner [list $slow_corner $fast_corner] {
 # tile than the tile's own run does.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+# HOLD BUFFERS
+# Hold buffers gather where flops of different gated branches interleave,
+# such as the tile's east edge, where the scan and sample hops see up to 29 ps
+# of skew. Packed to 88 % there, they left the tile's last router violations
+# (spacing to the strap vias on M3 and M4). A site on each side of every hold
+# buffer keeps room for pin access.
+set_placement_padding -instances [get_cells -quiet hold*] -left 1 -right 1
 detailed_placement
 global_connect
 check_placement -verbose

@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+set_placement_padding -instances [get_cells -quiet hold*] -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$design/logs/grt_congestion_repaired.rpt
 global_connect

@@ -26,8 +26,12 @@ set clock_balance_delay 15      ;# first guess, then measured
 set clock_balance_rounds 8
 
 # TIMING REPAIR
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than in the tile's
+# own run, which the hold margin covers on top of the constraints' 10 ps of
+# uncertainty. At 10 ps the repair put 2,949 buffers into the tile, most of
+# them two or three deep on scan hops between gated branches.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 6
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25
