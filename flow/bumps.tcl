@@ -3,8 +3,8 @@ source flow/config/mlse_lane_floorplan.tcl
 
 # Writes the bump model of the top's supply as the feed points that sign-off
 # reads. Each rail has a bump every 50 um in both directions, VSS half a pitch
-# from VDD both ways, and each 16 um pad lands on the rail's M9 strap under
-# it, which is fed at points every 4 um along the pad.
+# up from VDD, and each 16 um pad lands on the rail's M9 straps under it,
+# which are fed at points every 4 um along the pad.
 read_db $::env(BUMPS_DB)
 set output $::env(BUMPS_OUT)
 set block [ord::get_db_block]
@@ -28,24 +28,24 @@ proc m9_straps {net_name} {
 }
 
 # BUMPS
+# Each rail's bumps stand in columns from its first M9 strap, VSS half a pitch
+# up from VDD. Every strap of the rail under a pad is fed.
 set points {}
 foreach {net offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2.0}]] {
   set straps [m9_straps $net]
-  set first_x [lindex $straps 0 0]
   set lines {}
-  foreach strap $straps {
-    lassign $strap x y0 y1
-    # One strap in two carries bumps, since the rail's straps stand half a
-    # bump pitch apart.
-    set step [expr {round(($x - $first_x) / ($bump_pitch / 2.0))}]
-    if {$step % 2} {
-      continue
-    }
-    for {set y [expr {$bump_pitch / 4.0 + $offset}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      for {set along [expr {-$bump_size / 2.0}]} {$along <= $bump_size / 2.0} {set along [expr {$along + 4.0}]} {
-        set point_y [expr {$y + $along}]
-        if {$point_y > $y0 && $point_y < $y1} {
-          lappend lines [format {["M9", %.3f, %.3f]} $x $point_y]
+  for {set bump_x [lindex $straps 0 0]} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    foreach strap $straps {
+      lassign $strap x y0 y1
+      if {abs($x - $bump_x) > $bump_size / 2.0} {
+        continue
+      }
+      for {set y [expr {$bump_pitch / 4.0 + $offset}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        for {set along [expr {-$bump_size / 2.0}]} {$along <= $bump_size / 2.0} {set along [expr {$along + 4.0}]} {
+          set point_y [expr {$y + $along}]
+          if {$point_y > $y0 && $point_y < $y1} {
+            lappend lines [format {["M9", %.3f, %.3f]} $x $point_y]
+          }
         }
       }
     }

@@ -27,14 +27,22 @@ set side_pin_pitch 0.384        ;# eight M4 tracks
 set cap_pin_pitch 0.256         ;# four M7 tracks
 
 # POWER GRID
+# The sign-off model feeds each tile's current into its M5 pins and reads the
+# bumps on the M9 straps. With M6 and M7 at 10.8 um and an M8/M9 mesh of 1.6 um
+# straps at 25 um, the third sign-off run read 4.10 % (VDD) and 4.63 % (VSS)
+# against 2.5 %. A drop estimate of the grid alone, with the tiles' sign-off
+# power at their pins, gave 4.37 % / 4.92 % for that grid, 1.75 % / 2.45 % with
+# a mesh of 1.92 um straps at 6.25 um (M8 and M9 carry only the supply, and the
+# kit's deck allows straps up to 2 um), 1.27 % / 2.04 % with M7 at 5.4 um as
+# well, and 1.13 % / 1.55 % with M6 at 5.4 um too, which is the grid used.
 set m5_strap_width 0.120
 set m5_strap_pitch 3.240        ;# both rails in every strip
 set m6_strap_width 0.288
-set m6_strap_pitch 10.800
+set m6_strap_pitch 5.400
 set m7_strap_width 0.544
-set m7_strap_pitch 10.800
-set mesh_strap_width 1.600      ;# M8 and M9
-set mesh_strap_pitch 25.000     ;# half the bump pitch of a rail
+set m7_strap_pitch 5.400
+set mesh_strap_width 1.920      ;# M8 and M9, under the deck's 2 um maximum
+set mesh_strap_pitch 6.250      ;# eight straps of a rail to a bump pitch
 
 # PLACEMENT
 # A low density spreads the centre's logic along the spine for its wires.
