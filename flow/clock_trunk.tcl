@@ -70,8 +70,15 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
 }
 set half_x [list [expr {([lindex $quarter_x 0] + [lindex $quarter_x 1]) / 2}] \
   [expr {([lindex $quarter_x 2] + [lindex $quarter_x 3]) / 2}]]
+# Each half branch runs 130 um from the centre, so a repeater halfway keeps
+# its wire within the trunk's repeater distance.
+proc half_branch {name centre_x half_x y net} {
+  global trunk_buffer
+  set mid_net [buffer_net ${name}_mid $trunk_buffer [expr {($centre_x + $half_x) / 2}] $y $net]
+  return [buffer_net $name $trunk_buffer $half_x $y $mid_net]
+}
 foreach half {0 1} {
-  set half_net [buffer_net clkhalf_$half $trunk_buffer [lindex $half_x $half] $spine_y $centre_net]
+  set half_net [half_branch clkhalf_$half $centre [lindex $half_x $half] $spine_y $centre_net]
   foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set quarter_net [buffer_net clkquarter_$quarter $trunk_buffer [lindex $quarter_x $quarter] $spine_y $half_net]
     foreach column [list [expr {2 * $quarter}] [expr {2 * $quarter + 1}]] {
@@ -87,8 +94,10 @@ foreach half {0 1} {
 # at the same places. Each quarter buffer of the copy feeds the top's sinks in
 # its quarter of the die, whose trees the tree builder makes.
 set region_nets {}
+set top_half_nets {}
 foreach half {0 1} {
-  set half_net [buffer_net clktophalf_$half $trunk_buffer [lindex $half_x $half] $spine_y $centre_net]
+  set half_net [half_branch clktophalf_$half $centre [lindex $half_x $half] $spine_y $centre_net]
+  lappend top_half_nets $half_net
   foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     lappend region_nets [buffer_net clktopquarter_$quarter $trunk_buffer [lindex $quarter_x $quarter] $spine_y $half_net]
   }
@@ -144,6 +153,83 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# LONG LEAVES
+# With few sinks, the tree builder can leave one leaf net across a whole
+# branch: the west input's gated clock had a leaf of five flops 175 um apart
+# behind one BUFx12, 164.6 ps of clock slew at TT against 60 ps. Such a leaf
+# is split along x into groups no wider than clock_leaf_span, each behind a
+# buffer of its own at its middle. The branch balance that follows counts the
+# added stage.
+proc pin_x {iterm} {
+  return [centre_x [[$iterm getInst] getBBox]]
+}
+proc split_long_leaves {span buffer} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[string match {clkbuf_*} [[$iterm getInst] getName]]} {
+          set driver ""
+          break
+        }
+        lappend sinks [list [pin_x $iterm] $iterm]
+      }
+    }
+    if {$driver eq "" || ![string match {clkbuf_*} [[$driver getInst] getName]] || [llength $sinks] < 2} {
+      continue
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    if {[lindex $sinks end 0] - [lindex $sinks 0 0] <= $span} {
+      continue
+    }
+    set groups {}
+    set group {}
+    set start [lindex $sinks 0 0]
+    foreach sink $sinks {
+      if {[lindex $sink 0] - $start > $span} {
+        lappend groups $group
+        set group {}
+        set start [lindex $sink 0]
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+      set pins {}
+      set xs {}
+      set ys {}
+      foreach sink $group {
+        set iterm [lindex $sink 1]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend xs [lindex $sink 0]
+        lappend ys [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin]]
+      }
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_split$index
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      [[lindex $group 0 1] getNet] setSigType CLOCK
+      incr index
+    }
+    puts [format "leaf %s: %d sinks over %.1f um split into %d groups" [$net getName] [llength $sinks] \
+      [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] [llength $groups]]
+    incr count
+  }
+  puts "long clock leaves split: $count"
+}
+split_long_leaves $clock_leaf_span $clock_leaf_buffer
+detailed_placement
+
 # BALANCE
 # The top's branches, its clock gates and its flop taps, are brought to the
 # tile flops' mean arrival, the tile pins' mean arrival plus the tiles' own
@@ -161,17 +247,53 @@ dict for {x iterms} $columns {
 estimate_parasitics -placement
 set target [expr {[mean_arrival $tile_pins] + $tile_insertion}]
 puts [format "tile flops' mean arrival %.1f ps" $target]
+
+# EARLY FEED
+# A top branch whose own tree is long, such as the output registers' gated
+# clock with 128 flops along 370 um of spine, arrives after the tile flops
+# even without delay buffers, and then set the target that every other branch
+# was padded to: the top flops came 60 ps after the tiles' and the insertion
+# reached 616 ps. Such a branch takes its clock from an earlier point of the
+# top tree, its half buffer's net or the centre, whichever first brings it
+# under the target; delay buffers then bring it back to the target.
+set branches [concat [clock_gates {u_fabric.*}] $taps]
+set fed 0
+foreach branch $branches {
+  lassign [branch_pins $branch] input output
+  set sinks [branch_sinks [[$branch findITerm $output] getNet]]
+  if {[llength $sinks] == 0 || [mean_arrival $sinks] <= $target} {
+    continue
+  }
+  set before [mean_arrival $sinks]
+  set x [centre_x [$branch getBBox]]
+  set half [expr {$x < $centre ? 0 : 1}]
+  foreach net [list [lindex $top_half_nets $half] $centre_net] {
+    set iterm [$branch findITerm $input]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    if {[mean_arrival $sinks] <= $target} {
+      break
+    }
+  }
+  puts [format "early feed %s from %s: branch mean %.1f ps, was %.1f ps" [$branch getName] [$net getName] \
+    [mean_arrival $sinks] $before]
+  incr fed
+}
+puts "branches fed early: $fed"
 balance_branches [concat [clock_gates {u_fabric.*}] $taps] $clock_balance_buffer $clock_balance_delay \
   $clock_balance_rounds $target
 
-# WIDE TRUNK
+# TRUNK RULE
 # The trunk and the branches to the tiles and the top's quarters are the
-# longest clock wires. A rule of double width and spacing on M4 to M7 halves
-# their resistance wherever the router puts them; with minimum width on M4 a
-# global route gave 90 to 160 ps a stage.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# longest clock wires, and keep twice the spacing from their neighbours. A
+# rule of double width as well routed, but the kit's deck forbids even width
+# multiples on M4 to M7 and bends in wide M4 and M5 wires (124 markers in the
+# third sign-off run), so the width stays the minimum and the repeaters stand
+# closer instead.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [$block getNets] {
-  if {[regexp {^clk(trunk|half|quarter|tophalf)_[0-9]+_net$} [$net getName]]} {
+  if {[regexp {^clk(trunk|half|quarter|tophalf)_[0-9]+(_mid)?_net$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

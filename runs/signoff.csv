@@ -16,15 +16,15 @@ mlse_lane,timed_endpoints,13956
 mlse_lane,wire_length_um,513155
 mlse_tile,bench_cycles,2101
 mlse_tile,bench_symbols_per_cycle,64
-mlse_tile,cell_area_um2,5154.79
+mlse_tile,cell_area_um2,5115.8
 mlse_tile,core_area_um2,8082.67
 mlse_tile,die_area_um2,8103.26
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.007648
+mlse_tile,hold_slack_ns,0.002625
 mlse_tile,period_ns,1
-mlse_tile,power_mw,27.9688
-mlse_tile,setup_slack_ns,0.013194
+mlse_tile,power_mw,27.8312
+mlse_tile,setup_slack_ns,0.00174
 mlse_tile,synth_cells,32965
 mlse_tile,timed_endpoints,15486
-mlse_tile,wire_length_um,177058
+mlse_tile,wire_length_um,178298

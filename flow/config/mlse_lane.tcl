@@ -22,15 +22,18 @@ set max_routing_layer M7
 # top flops' arrival follows the tiles' from SS to FF. Clock wires may use M4
 # to M7. With M6 and M7 alone, the global route of the top's clock leaves was
 # still removing overflow at its 43rd extra iteration; with M4 allowed it put
-# the trunk on M4 at 90 to 160 ps a stage, so the trunk and its branches get a
-# rule of double width and spacing, which halves their resistance. The
-# estimate takes M5, between the leaves on M4 and M5 and the wide trunk.
+# the trunk on M4 at 90 to 160 ps a stage with 135 um between repeaters. The
+# kit's deck forbids wide clock wires (even width multiples, bends), so the
+# trunk keeps minimum width under a rule of double spacing, with repeaters
+# closer together. The estimate takes M5, whose resistance is that of M4.
 # The trunk's buffers drive up to four branches of 132 um each, so they are
 # the strongest buffer.
 set min_clock_layer M4
 set clock_estimate_layer M5
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set trunk_repeater_distance 135
+set trunk_repeater_distance 90  ;# minimum-width wires, 90 to 160 ps a stage at 135 um
+set clock_leaf_span 40          ;# widest leaf behind one buffer
+set clock_leaf_buffer BUFx4_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 20
@@ -44,8 +47,11 @@ set clock_balance_rounds 8
 set max_wire_length 100
 
 # TIMING REPAIR
+# The third sign-off run missed hold by 11.6 ps on scan paths that the
+# global-route repair had closed with 10 ps to spare, so the top repairs with
+# a wider margin.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 20
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25
