@@ -172,3 +172,29 @@ On the routed tile of the second run (``make lane``, 12 threads):
   cycle, to the valid copy of tile 6 near the east end, about 400 µm of
   repeated wire, into a flop tap that arrives 79 ps before the reference
   register at the mean.
+
+Top: spacing-only trunk, split leaves, early feed (fourth top run)
+------------------------------------------------------------------
+
+Diagnosis from the third run: every branch had been padded to 572.8 ps,
+the latest top branch before balancing (the output gate, whose 128 flops
+lie along 367 µm of spine, 197 ps from its gate's clock pin to the flops),
+while the tile flops arrived at 518.6 ps; the west input gate's leaf net
+joined flops 175 µm apart behind one ``BUFx12``.
+
+Changes in ``flow/clock_trunk.tcl``: the trunk keeps minimum width under
+double spacing, with repeaters every 90 µm and halfway on the half
+branches; clock leaves wider than 40 µm are split into groups behind a
+``BUFx4`` each (15 nets at the tree stage); a branch that arrives after the
+tile flops is fed from its half buffer's net or the centre (the west
+input, LMS tap and output gates), and the balance then pads it back.
+
+Tree stage: tile flops' mean 528.9 ps; top branches balanced in three
+rounds to 519 to 533 ps. On the routed layout sign-off reads a clock
+slew of 81.9 ps at TT (164.6 ps before) but the step gate's branch about
+110 ps late: one of the split nets fed clock gates, and a gate behind a
+``BUFx4`` and a long wire has a clock-to-output of 113.8 ps at SS. The flat
+latency report reads 639.1 ps of insertion and 154.4 ps of skew at SS
+(``runs/top_routing.rst``). Splitting is to be limited to leaves of flops
+(tried at global route only, see the top routing record).
+

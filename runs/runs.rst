@@ -125,4 +125,22 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 82 router violations, 81 of them ``Rect Only`` on the double-width trunk's M4 and M5 wires
      - die 534.5 x 277.3 µm, 148,209 µm²
      - top routing
+   * - tile routed a third time: hold margin 6 ps, hold buffers padded
+     - GDS, whole ``signoff run``
+     - +1.7 (sign-off: slack PASS in both modes at every corner)
+     - 0
+     - +2.6 ps at FF (sign-off: PASS)
+     - 0
+     - 0 router violations, deck clean; 7 pins of one net over the slew limit (``electrical`` open)
+     - 2,412 hold buffers (2,949 before), 5,157 µm², 64 %
+     - tile routing
+   * - top: trunk with a spacing-only rule, repeaters every 90 µm, long leaves split, early feed, denser M6/M7 and M8/M9 grid
+     - GDS, whole ``signoff run``
+     - -83.7 (finish); sign-off in the top routing record
+     - -1,387
+     - -16.6 ps at FF (finish)
+     - 0
+     - 9 router violations, all M6/M7 spacing between a VSS strap at the die's north edge and the AHB pins there
+     - die 534.5 x 277.3 µm
+     - top routing
 

@@ -1,19 +1,19 @@
 name,figure,value
 mlse_lane,bench_cycles,2101
 mlse_lane,bench_symbols_per_cycle,64
-mlse_lane,cell_area_um2,2349.6
+mlse_lane,cell_area_um2,2450.49
 mlse_lane,core_area_um2,147921
 mlse_lane,die_area_um2,148209
 mlse_lane,excepted_endpoints,1788
 mlse_lane,exceptions,10
-mlse_lane,hold_slack_ns,-0.011615
+mlse_lane,hold_slack_ns,-0.016015
 mlse_lane,max_delays_ns,1
 mlse_lane,period_ns,1
-mlse_lane,power_mw,467.199
-mlse_lane,setup_slack_ns,-0.042595
+mlse_lane,power_mw,465.439
+mlse_lane,setup_slack_ns,-0.083735
 mlse_lane,synth_cells,7896
 mlse_lane,timed_endpoints,13956
-mlse_lane,wire_length_um,513155
+mlse_lane,wire_length_um,523908
 mlse_tile,bench_cycles,2101
 mlse_tile,bench_symbols_per_cycle,64
 mlse_tile,cell_area_um2,5115.8

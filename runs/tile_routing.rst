@@ -176,8 +176,10 @@ figures and:
 .. code-block:: text
 
    PASS  goals        1 of 1 items passed
-   SIGNOFF OPEN mlse_tile (not signed off): 25 passed; open: routing, lvs ``routing`` (9 violations) and ``lvs`` (the one short) stay
-open under their pending rows.
+   SIGNOFF OPEN mlse_tile (not signed off): 25 passed; open: routing, lvs
+
+``routing`` (9 violations) and ``lvs`` (the one short) stay open under
+their pending rows.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +224,103 @@ open under their pending rows.
      - 50,000 (locked)
      - 5,154 µm² of cells
      - 37,327 placed, 5,155 µm², 64 % of the core
+
+Third run: hold buffers spread
+------------------------------
+
+Diagnosis, read from the second run's database: the 9 violations (spacing
+to the strap vias on M3 and M4, one short) lay where 10 by 10 µm bins
+near the east edge held 185 to 211 hold buffers each and cells covered 86
+to 88 % of the area, against 65 to 70 % elsewhere. The tile held 2,949 hold
+buffers (``hold*``), 1,510 of them behind another hold buffer; 958 chains
+ended on a scan input (``SI``) and 211 on a ``D`` pin. At the east edge
+flops of several gated branches interleave (``g_sample`` registers of
+trellis steps 1 to 8), and a hop between branches saw up to 29 ps of skew
+(launch 117 ps, capture 146 ps at FF) on top of the constraints' 10 ps of
+hold uncertainty and the flow's 10 ps margin; after repair such hops kept
+12 to 21 ps of slack, a whole buffer more than needed.
+
+Changes: the tile's hold margin from 10 to 6 ps (flat timing reads 4 to 6
+ps worse inside a block than the block's own run), and a site of padding
+on each side of every hold buffer before the detailed placement that
+follows each hold repair (``flow/cts.tcl``, ``flow/grt.tcl``). A trial of the
+padding on the second run's database moved cells by 0.2 µm on average
+(at most 10.3 µm) and added 5 % of HPWL.
+
+``make tile-views`` (8 threads): the tree stage inserted 2,359 hold
+buffers (2,843 before) and the global-route stage 53 (106); 2,412 remain in
+the final tile. The densest bins near the east edge hold 138 to 147 of
+them at 75 to 85 % of the area. The router's count by iteration:
+
+.. code-block:: text
+
+   13032 3614 3149 674 262 184 95 12 11 11 8 8 0
+
+``router violations left: 0`` (``flow/eco.tcl``). Finish: setup +1.7 ps,
+hold +1.2 ps, 5,157 µm² (64 % of the core); 7 pins over the slew limit at
+SS, all on one net (below).
+
+Sign-off of the third run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/mlse_tile.toml --out build/signoff/mlse_tile
+--record``, then with the routing and LVS rows removed and an electrical
+row added, ``-j 4`` again:
+
+.. code-block:: text
+
+   PASS  routing      (first run: fail pending/*: nothing fails under the pending row mlse_tile:routing: remove the row)
+   PASS  lvs          (first run: fail pending/*: nothing fails under the pending row mlse_tile:lvs: remove the row)
+   OPEN  electrical   11 of 13 items passed
+           slew/func/SS 7 pins over; worst _37708_/A 0.3429 ns (at most 0.32)
+   SIGNOFF OPEN mlse_tile (not signed off): 26 passed; open: electrical
+
+All other checks pass: slack (setup +1.74 ps, hold +2.6 ps in both modes at
+every corner), clocks (latency 208.8 ps, skew 20.5 ps, slew 40.9 ps at TT,
+port registers 11.5 ps), drc, ir (0.092 % at 27.8 mW), gatesim, mutants 30
+of 30, equiv, the outline goal.
+
+The 7 pins are the ten loads of net ``_28827_``, an ``INVx1`` whose loads
+span 22 by 48 µm; the global-route repair left it within the limit and the
+routed wire took it to 343 ps. ``repair_design`` on the routed tile with
+its extracted parasitics finds this one net and inserts two buffers. An ECO
+session that then ran ``global_route -start_incremental`` /
+``-end_incremental`` and ``detailed_route`` on the routed database did not
+route incrementally: it assigned tracks for every net, reported 1.26
+million violations at the end of its first pass and stopped on a
+connectivity error (``checkConnectivity break, net alpha_in[3]``). The
+electrical row stays open until either a working ECO stage or a slew
+margin in the global-route repair (``repair_design -slew_margin``), which
+reruns the tile from global route and, through its views, the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - second run
+     - third run
+   * - setup slack
+     - 0
+     - +13.2 ps
+     - +1.7 ps
+   * - hold slack
+     - 0
+     - +7.6 ps
+     - +2.6 ps
+   * - router violations
+     - 0
+     - 9
+     - 0
+   * - hold buffers
+     - none set
+     - 2,949
+     - 2,412
+   * - pins over the slew limit at SS
+     - 0
+     - 0
+     - 7 (one net)
+   * - clock skew
+     - 40 ps (the plan's tile share)
+     - 26 ps
+     - 20.5 ps

@@ -222,3 +222,119 @@ up to 100 ps after, against the plan's 30 ps, and the latest of them break
 the 590 ps insertion limit. Sign-off's ``clocks`` check, which reads the
 tiles through their Liberty views, passed latency and skew; the flat
 report is the stricter reading and is listed as a miss.
+
+Fourth run: trunk rule, clock feed and power grid
+-------------------------------------------------
+
+Changes from the third run's diagnosis (``make lane``, 12 threads, on the
+tile's third run; the tree changes are in ``runs/clock_tree.rst``):
+
+* Trunk, half and quarter nets under a rule of double spacing and minimum
+  width (``create_ndr -spacing {M4:M7 *2}``), repeaters every 90 µm on the
+  trunk and halfway on each half branch.
+* Long clock leaves split into groups at most 40 µm wide; branches that
+  arrive after the tile flops fed from the half or centre net before the
+  balance; hold repaired with a 20 ps margin.
+* Top grid: M6 and M7 straps at 5.4 µm (10.8 before), an M8/M9 mesh of
+  1.92 µm straps at 6.25 µm (1.6 µm at 25 µm before; the deck's M8.W.5 and
+  M9.W.5 allow 2 µm at most); the bump model's feed points written again
+  (``make bumps``: each pad feeds every strap of its rail under it, 960 VDD
+  and 800 VSS points). A drop estimate of the grid alone (pdn stage, the
+  tiles' sign-off power at their M5 pins, the kit's sheet resistances;
+  scratch script, not kept) read 4.37 % / 4.92 % for the old grid, which
+  sign-off had read as 4.10 % / 4.63 %, and 1.15 % / 1.58 % for the new one.
+
+Flow figures: global route without overflow (39 minutes with repair),
+where repair left -105.0 ps of setup and -20.1 ps of hold (359 endpoints
+found, 3 buffers inserted, ``RSZ-0064``); detailed route to 9 violations
+in 45 minutes; finish -83.7 ps (TNS -1,387 ps), hold -16.6 ps.
+
+Sign-off of the fourth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/mlse_lane.toml --out build/signoff/mlse_lane
+--record``, after the tile's own run had ended:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed   (465.4 mW with the tiles)
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row mlse_lane:ir: remove the row
+           (drop/VDD 1.0751 %, drop/VSS 1.4784 %, at most 2.5)
+   OPEN  routing      5 of 7 items passed   (9: M6 and M7 spacing at the north edge)
+   OPEN  drc          3 of 4 items passed   (12 M6.S.1 markers at the north edge)
+   OPEN  slack        27 of 30 items passed (setup -83.7 ps, hold -16.0 ps)
+   OPEN  clocks       11 of 16 items passed (slew 81.9 ps at TT, port registers 108.6 ps)
+   OPEN  electrical   7 of 13 items passed  (23 pins over 320 ps at SS)
+   OPEN  mutants      1 of 2 items passed   (25 of 30)
+   OPEN  levels       0 of 1 items passed   (the tile's verdict is OPEN)
+   SIGNOFF FAIL mlse_lane (not signed off): 21 passed; failed: ir; open: mutants, routing, drc, slack, clocks, electrical, levels
+
+The static drop now passes with room (1.08 % and 1.48 % against 2.5 %), so
+the ir row is removed from ``signoff/pending``; the run's FAIL verdict
+comes from that stale row alone. A run of ``ir`` alone on the changed
+pending list is in ``build/signoff/lane_ir_only``; a whole run on it was
+not made in this session.
+
+* The spacing-only trunk rule routed clean: the 82 router violations and
+  124 deck markers of the wide trunk are gone. All 9 router violations and
+  all 12 deck markers now sit at the die's north edge, between the M6 VSS
+  strap that the 5.4 µm pitch puts at y = 277.17 µm (``PDN-0110``: no via
+  to the M5 straps there) and the AHB pins on that edge.
+* Setup -83.7 ps (66 endpoints): LMS paths of about 1.1 ns from the group
+  tap registers to the step registers. Clock slew 81.9 ps at TT (164.6
+  before). Port registers 108.6 ps off the mean at SS: the step gate's
+  clock comes through a ``BUFx4`` that the leaf split put on a clock-gate
+  net, and the gate's clock-to-output reads 113.8 ps at SS (29 ps for the
+  other gates), so its branch lands about 110 ps after the mean.
+* Hold -16.0 ps at FF on 2 endpoints (``dec_data`` into ``r2_tap_step``
+  scan inputs), behind the same late branch.
+
+Own checks on the fourth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-flush`` (17 of 17 chains pass, 106 s; its fault breaks chain
+5 and fails), ``make report-timing-*``, ``make report-latency-*``,
+``make report-layout`` and the fault targets (each failed as expected):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third run
+     - fourth run
+   * - flat setup, SS, func
+     - -42.6 ps
+     - -83.7 ps, TNS -1.24 ns
+   * - flat hold, FF, func
+     - -27.1 ps
+     - -16.0 ps, TNS -0.12 ns; tile to top +13.2 ps (414 endpoints)
+   * - flat hold, FF, shift
+     - -17.1 ps
+     - -19.2 ps
+   * - insertion at SS, tiles included
+     - 616.1 ps
+     - 639.1 ps (590 at most), a miss
+   * - skew at SS over both levels
+     - 129.7 ps
+     - 154.4 ps (100 at most), a miss
+   * - clock slew
+     - 168.9 ps at SS
+     - 258.9 ps at SS on the step gate's clock pin, a miss
+   * - port registers against the mean at SS
+     - 24.9 ps
+     - 108.8 ps (2 registers outside 50 ps), a miss
+   * - layout figures
+     - pass
+     - pass (channels 1.96 to 2.01 µm)
+
+The flat shift-mode setup session again reports ``scan_en`` against the
+lane to fabric bound (-4,076.8 ps), the listed weakness of that session.
+
+A global-route trial (scratch folder, 4 threads, not kept) with the leaf
+split kept off clock-gate nets read +14.5 ps of hold but -156 ps of setup
+at global route, against -105.0 ps and -20.1 ps for the fourth run; the
+branches are to be balanced on global-route parasitics before that change
+is taken.
+

@@ -12,19 +12,20 @@ ring around a horizontal spine that holds the control top `mlse_lane`.
 The design is **not signed off**. Both levels are routed to GDS and have
 been through whole `signoff run`s in both modes at every corner.
 
-* Tile: `SIGNOFF OPEN`, 25 checks pass, among them setup (+13.2 ps) and
-  hold (+7.6 ps) in both modes at every corner, clocks, electrical, IR
-  drop, DRC, gate-level simulation and the outline goal. Open: 9 router
-  violations in one packed spot near
-  the east edge (`routing`) and the one short among them (`lvs`).
-* Top: `SIGNOFF OPEN`, 21 checks pass, among them LVS, gate-level
-  simulation, crossings, structure, power and the outline goal; every
-  failure stands under a pending row with its figure. It fails setup by 42.6 ps and hold by 11.6 ps, clock slew at TT
-  (one leaf net), the static drop (4.1 % and 4.6 % against 2.5 %), and
-  routing and DRC, where all 82 router violations and 124 of 130 deck
-  markers come from the double-width rule on the clock trunk, which the
-  kit's deck forbids. The RTL is frozen and
-  the outline fixed (534.492 x 277.290 µm).
+* Tile: `SIGNOFF OPEN`, 26 checks pass, among them routing (no router
+  violation left), LVS, DRC, setup (+1.7 ps) and hold (+2.6 ps) in both
+  modes at every corner, clocks, IR drop, gate-level simulation and the
+  outline goal. Open: `electrical`, 7 pins of one net 23 ps over the
+  320 ps slew limit at SS after routing.
+* Top: its fourth whole run passes 21 checks, among them LVS, gate-level
+  simulation, crossings, power and now the static drop (1.08 % and 1.48 %
+  against 2.5 %). Its verdict is `SIGNOFF FAIL` only because the `ir`
+  pending row had become stale; the row is removed. Open: setup -83.7 ps
+  and hold -16.0 ps, clocks (slew 81.9 ps at TT, two port registers
+  108.6 ps off the mean behind one late clock gate), electrical (23 pins),
+  routing and DRC (9 router violations and 12 deck markers, all at one
+  M6 strap on the die's north edge), mutants and the tile's verdict. The
+  RTL is frozen and the outline fixed (534.492 x 277.290 µm).
 
 ![Routed mlse_lane, M2 to M7: sixteen tiles in two rows around the spine](runs/mlse_lane_final.png)
 
@@ -33,24 +34,24 @@ been through whole `signoff run`s in both modes at every corner.
 Figures come from the runs recorded in `runs/` on the commit that carries
 this README. "Sign-off" figures are from whole `signoff run`s on the
 routed levels (`signoff/mlse_tile.toml`, `signoff/mlse_lane.toml`); the
-top's are from its third whole run (the second is void, see the top
-routing record). Flow figures are the
+top's are from its fourth whole run, on the tile's third run (the second
+top run is void, see the top routing record). Flow figures are the
 flow's own, at SS with 5 % derates and uncertainty, in the functional mode.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| lane clock, tile | 1.0 GHz at SS | sign-off setup +13.2 ps, all modes and corners | tile routing |
-| hold, tile | met at FF | sign-off hold +7.6 ps | tile routing |
-| lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup -42.6 ps at SS (81 endpoints), flat timing the same | top routing |
-| hold, top | met at FF | sign-off -11.6 ps (73 endpoints, scan paths) | top routing |
-| lane clock insertion | 590 ps, tiles included | tile 209 ps; flat at SS 616.1 ps (top flops), a miss | tile routing, top routing |
-| skew | 100 ps | tile 26 ps; flat at SS 129.7 ps over both levels, a miss; tile pins spread 16.1 ps | tile routing, top routing |
-| port registers against their level's mean | 50 ps | tile 10 ps; flat at SS 24.9 ps over 5,561 port registers | tile routing, top routing |
-| clock slew at TT | 60 ps | tile 38 ps; top 164.6 ps on one leaf net (27 pins over) | tile routing, top routing |
-| static IR drop in a tile | 0.5 % | 0.093 % at the workload's 28 mW (sign-off) | tile routing |
-| static IR drop at the top | 2.5 % | 4.1 % VDD, 4.6 % VSS from the bump model | top routing |
-| routing and DRC | clean | tile 9 router violations, deck clean; top 82 router violations and 130 deck markers, all the former and 124 of the latter from the trunk's double-width rule | tile routing, top routing |
-| LVS | clean | top passes; tile one short (among its router violations) | top routing, tile routing |
+| lane clock, tile | 1.0 GHz at SS | sign-off setup +1.7 ps, all modes and corners | tile routing |
+| hold, tile | met at FF | sign-off hold +2.6 ps | tile routing |
+| lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup -83.7 ps at SS (66 endpoints), flat timing the same | top routing |
+| hold, top | met at FF | sign-off -16.0 ps (2 endpoints); flat -16.0 ps func, -19.2 ps shift | top routing |
+| lane clock insertion | 590 ps, tiles included | tile 208.8 ps; flat at SS 639.1 ps, a miss | tile routing, top routing |
+| skew | 100 ps | tile 20.5 ps; flat at SS 154.4 ps over both levels, a miss; tile pins spread 25.8 ps | tile routing, top routing |
+| port registers against their level's mean | 50 ps | tile 11.5 ps; top 108.6 ps at SS on 2 registers behind one late gate, a miss | tile routing, top routing |
+| clock slew at TT | 60 ps | tile 40.9 ps; top 81.9 ps (14 pins over) | tile routing, top routing |
+| static IR drop in a tile | 0.5 % | 0.092 % at the workload's 27.8 mW (sign-off) | tile routing |
+| static IR drop at the top | 2.5 % | 1.08 % VDD, 1.48 % VSS from the bump model (sign-off) | top routing |
+| routing and DRC | clean | tile clean; top 9 router violations and 12 deck markers, all at one M6 strap on the north edge | tile routing, top routing |
+| LVS | clean | both levels pass | tile routing, top routing |
 | decisions, taps, α against the model | bit exact | 11 of 11 bench runs pass, RTL and tile netlists | `signoff --only bench`, tile `gatesim` |
 | random valid drop-outs | at least 1 per 100 cycles | 48 drop-outs, longest valid run 58, bit exact | bench `dropout` |
 | throughput | 64 symbols per valid word | `FIGURE symbols_per_cycle 64` | bench `workload` |
@@ -69,40 +70,34 @@ flow's own, at SS with 5 % derates and uncertainty, in the functional mode.
 
 ## Open items
 
-* Tile routing (`signoff/pending`): 9 router violations, one of them a
-  short to VDD, in one spot near the east edge where 104 hold buffers (27
-  on the `ovl_right` inputs, 76 behind flops) pack the rows to about full.
-  The fix is in placement and hold repair (fewer, slower hold cells, or
-  the buffers spread), not in the router. A second routing session over
-  the violating nets went over the whole tile and was stopped.
-* Top, every item from its whole run (`runs/top_routing.rst`), each a row
-  of `signoff/pending` with its figure:
-  * the trunk's double-width rule, which the deck forbids (even multiples
-    of the minimum width, bends in wide M4 and M5): all 82 router
-    violations and 124 of 130 deck markers. Next: spacing only, and
-    shorter repeater spacing for the trunk's delay. The other 6 markers
-    are M4 spacing within tile outlines, not yet diagnosed;
-  * setup -42.6 ps between gated LMS branches of different quarters, 70 ps
-    apart on the extracted layout though balanced on estimates, and the
-    `adc_valid` copies at the east tiles; hold -11.6 ps on scan paths;
-  * clock slew on the west input gate's leaf net (sinks 175 µm apart);
-  * electrical: 9 pins over the 320 ps slew limit at SS;
-  * static drop 4.1 % and 4.6 % against 2.5 %: the top's grid between the
-    bumps and the tiles' straps is to be reworked.
-* The project's own checks on the routed top (`runs/top_routing.rst`):
-  flat setup -42.6 ps at SS agrees with sign-off; flat hold at FF -27.1 ps
-  (ADC inputs against a mean that includes the tiles' flops) and -17.1 ps
-  on 74 tile-to-top paths that sign-off, reading the tile's Liberty view,
-  does not see; the flat latency report at SS misses the insertion limit
-  (616.1 ps against 590) and the skew limit (129.7 ps against 100), with
-  the top's flops about 60 ps after the tiles' flops. The flat shift-mode
-  setup session reports -4.2 ns on `scan_en`, a path the mode does not
-  have (the script leaves `scan_en` free), which is a weakness of that
-  session.
+* Tile `electrical` (`signoff/pending`): one net (`_28827_`, an `INVx1`
+  with ten loads over 22 by 48 µm) reaches 343 ps of slew at SS after
+  routing, within the limit at global route. `repair_design` on the routed
+  tile finds it, but an ECO session on the routed database re-routed the
+  whole tile and stopped on a connectivity error; the next step is a slew
+  margin in the global-route repair, which reruns the tile from global
+  route and the top after it.
+* Top, every item from its fourth whole run (`runs/top_routing.rst`), each
+  a row of `signoff/pending` with its figure:
+  * routing and DRC: the M6 VSS strap that the 5.4 µm pitch puts at the
+    die's north edge, against the AHB pins there (9 router violations, 12
+    markers); the straps' offset is to change;
+  * setup -83.7 ps on LMS paths of about 1.1 ns, hold -16.0 ps, and two
+    port registers 108.6 ps late: a leaf split put a `BUFx4` on a
+    clock-gate net, and the step gate's clock-to-output reads 113.8 ps;
+  * clock slew 81.9 ps at TT; electrical: 23 pins over 320 ps at SS;
+  * a whole run on the changed pending list (without the stale `ir` row)
+    was not made in this session; `ir` alone passes on it.
+* The project's own checks on the routed top: flat insertion 639.1 ps and
+  skew 154.4 ps at SS miss their limits (590, 100), as does the clock slew
+  (258.9 ps at SS on the step gate's clock pin); flat hold -16.0 ps
+  (func) and -19.2 ps (shift), tile-to-top hold now +13.2 ps. The flat
+  shift-mode setup session reports `scan_en` against the lane to fabric
+  bound, a path the mode does not have (the script leaves `scan_en` free),
+  which is a weakness of that session.
 * A top run made while the tile's own sign-off run was rewriting
   `build/signoff/mlse_tile` counted the tiles at 0 mW and passed `ir`;
-  that run is void and the next one failed `ir` again. Run the tile's
-  sign-off to its end before the top's.
+  that run is void. Run the tile's sign-off to its end before the top's.
 * The top's mutant score (`signoff/pending`): the five survivors show at
   no output within the specification.
 * The adaptation's limits found by the model (design review DR13, DR14).
