@@ -159,7 +159,9 @@ detailed_placement
 # behind one BUFx12, 164.6 ps of clock slew at TT against 60 ps. Such a leaf
 # is split along x into groups no wider than clock_leaf_span, each behind a
 # buffer of its own at its middle. The branch balance that follows counts the
-# added stage.
+# added stage. Only leaves of flops are split: split nets of clock gates gave
+# the gates slow edges (a gate's clock-to-output rose from 12 to 94 ps on the
+# global route).
 proc pin_x {iterm} {
   return [centre_x [[$iterm getInst] getBBox]]
 }
@@ -176,7 +178,8 @@ proc split_long_leaves {span buffer} {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
-        if {[string match {clkbuf_*} [[$iterm getInst] getName]]} {
+        set sink [[$iterm getInst] getName]
+        if {[string match {ICG*} [[[$iterm getInst] getMaster] getName]] || [regexp {^clk(buf|delay|flops|top|half|quarter|trunk)} $sink]} {
           set driver ""
           break
         }
@@ -188,6 +191,29 @@ proc split_long_leaves {span buffer} {
     }
     set sinks [lsort -real -index 0 $sinks]
     if {[lindex $sinks end 0] - [lindex $sinks 0 0] <= $span} {
+      # A leaf of close sinks whose driver stands far off gets a buffer
+      # halfway along: the output registers' leaf of four flops 50 um from
+      # its BUFx12 read 81.9 ps of clock slew at TT in the fourth run.
+      set middle [expr {([lindex $sinks end 0] + [lindex $sinks 0 0]) / 2}]
+      set driver_x [pin_x $driver]
+      if {abs($driver_x - $middle) > $span} {
+        set pins {}
+        set ys {}
+        foreach sink $sinks {
+          set iterm [lindex $sink 1]
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          lappend ys [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin]]
+        }
+        set x [expr {($driver_x + $middle) / 2}]
+        set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + [ord::dbu_to_microns [[[$driver getInst] getBBox] yMin]]) / 2}]
+        set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_relay
+        insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+          -buffer_name $name -net_name ${name}_net
+        [[lindex $sinks 0 1] getNet] setSigType CLOCK
+        puts [format "leaf %s: %d sinks %.1f um from the driver, relay at %.1f um" [$net getName] \
+          [llength $sinks] [expr {abs($driver_x - $middle)}] $x]
+        incr count
+      }
       continue
     }
     set groups {}

@@ -200,9 +200,13 @@ if {$design eq "mlse_lane"} {
   }
 
   # R1 GROUP SUMS
-  # The registers of each group of four tiles sit on the spine at the middle
-  # of their group, on the group's side, so that only the group sums cross to
-  # the accumulators in the centre.
+  # The registers of each group of four tiles sit on the spine on the group's
+  # side, between the middle of their group and the die's centre (group_pull
+  # is the share of that distance), so that only the group sums cross to the
+  # accumulators in the centre. At the group's middle (the fourth top run), the
+  # paths from the group registers to the step registers missed setup by up to
+  # 83.7 ps at SS while those from the tiles into the group registers kept
+  # 181 ps or more.
   set groups {}
   foreach inst [$block getInsts] {
     if {[regexp {^u_lms\.gen_group\\?\[([0-9])\\?\]\.} [$inst getName] -> group]} {
@@ -213,6 +217,8 @@ if {$design eq "mlse_lane"} {
     set west [[dict get $tiles [expr {4 * $group}]] getBBox]
     set east [[dict get $tiles [expr {4 * $group + 3}]] getBBox]
     set centre [expr {([$west xMin] + [$west xMax] + [$east xMin] + [$east xMax]) / 4}]
+    set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set centre [expr {round($centre + $group_pull * ($die_centre - $centre))}]
     set x0 [expr {$centre - $reach}]
     set x1 [expr {$centre + $reach}]
     if {$group < 2} {

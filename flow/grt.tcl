@@ -16,7 +16,14 @@ global_route -congestion_report_file build/$design/logs/grt_congestion.rpt -verb
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 estimate_parasitics -global_routing
-repair_design
+# Routed wires have come out slower than this estimate: one tile net of ten
+# loads read 343 ps at SS after routing against the 320 ps limit (7 % over),
+# and the top's spine nets up to 364 ps (14 % over). The repair therefore aims
+# below the limit by a margin that a level's configuration may set.
+if {![info exists slew_margin]} {
+  set slew_margin 15
+}
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -42,6 +42,14 @@ if {$design eq "mlse_tile"} {
     set straps($layer) [list -width $width -pitch $pitch -spacing [expr {$pitch / 2 - $width}] -offset [expr {$pitch / 4}]]
   }
   add_pdn_stripe -grid top -layer M5 {*}$straps(m5)
+  # The M6 straps are centred on the core's height. At a quarter pitch from
+  # the core's foot, the pitch put the last VSS strap on the core's north edge
+  # (277.02 um), beside the M7 pins there: the fourth top run read 9 router
+  # violations and 12 M6.S.1 deck markers between them.
+  set core_height [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dy]]
+  set half [expr {$m6_strap_pitch / 2}]
+  set count [expr {int(floor($core_height / $half))}]
+  set straps(m6) [lreplace $straps(m6) end end [expr {($core_height - $half * ($count - 1)) / 2}]]
   add_pdn_stripe -grid top -layer M6 {*}$straps(m6)
   add_pdn_stripe -grid top -layer M7 {*}$straps(m7)
   add_pdn_stripe -grid top -layer M8 {*}$straps(mesh)

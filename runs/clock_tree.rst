@@ -198,3 +198,22 @@ latency report reads 639.1 ps of insertion and 154.4 ps of skew at SS
 (``runs/top_routing.rst``). Splitting is to be limited to leaves of flops
 (tried at global route only, see the top routing record).
 
+
+Top: flop leaves only (fifth top run)
+-------------------------------------
+
+``split_long_leaves`` now leaves a net alone when any of its sinks is a
+clock gate or another tree buffer, so every gate is driven straight from
+the tree. A leaf whose sinks lie within 40 µm but whose driver stands
+further than that from their middle gets one buffer halfway along. The
+fourth run's worst clock slew (81.9 ps at TT) sat on such a leaf, four
+output registers 50 µm from their ``BUFx12``; in the fifth run no leaf
+met the rule at the tree stage. A trial at a span of 12 µm inserted one
+such buffer and ran through, which is the only exercise the rule has had.
+
+Tree stage: 7 leaves split, none fed early, branches balanced in three
+rounds to 514.0 to 527.5 ps against the tile flops' 529.2 ps. On the
+routed layout sign-off passes the clock slew at TT and the port registers
+at TT and FF; at SS ``filled_alpha_reg`` reads 56.6 ps from the port
+registers' mean of 495.5 ps, 6.6 ps over the limit. The step gate's branch
+no longer stands out, and hold passes at FF (+4.1 ps).

@@ -338,3 +338,122 @@ at global route, against -105.0 ps and -20.1 ps for the fourth run; the
 branches are to be balanced on global-route parasitics before that change
 is taken.
 
+
+Fifth run: strap offset, slew margin, group registers and leaf split
+--------------------------------------------------------------------
+
+Changes (``make lane``, 12 threads, on the tile's fourth run):
+
+* M6 straps centred on the core's height (``flow/pdn.tcl``): the last strap
+  now ends 2.15 µm below the die's north edge, where it stood on the edge
+  before. The M8/M9 mesh is unchanged, and ``make bumps`` wrote the same
+  feed points.
+* The global-route repair aims 25 % below the slew limit at the top
+  (``slew_margin``, 15 % in the tile). It found 124 nets over the reduced
+  limit and inserted 222 buffers (20 in 11 nets before).
+* Group registers halfway from their group's middle to the die's centre
+  (``group_pull`` 0.5): the west groups at x = 202.7 µm, the east ones at
+  333.8 µm (137 and 399 µm before).
+* Long leaves are split only where all sinks are flops (``runs/clock_tree.rst``),
+  so that no clock gate is driven through a split buffer, and a leaf whose
+  driver stands more than 40 µm from its sinks gets a buffer halfway (none
+  in this run).
+
+Flow figures: at the tree stage the branch means lie within 514.0 to 527.5
+ps against the tile flops' 529.2 ps. Global route without overflow (17
+extra iterations, 14 minutes with repair), where repair left -10.4 ps of
+setup (TNS -23.6 ps) and +14.9 ps of hold, against -105.0 ps and -20.1 ps
+in the fourth run. Detailed route in 50 minutes:
+
+.. code-block:: text
+
+   11466 2108 1500 35 6 6 0
+
+Finish: setup -18.8 ps (TNS -202.6 ps), hold +11.2 ps.
+
+Sign-off of the fifth run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/mlse_lane.toml --out build/signoff/mlse_lane
+--record``, after the tile's own run had ended (tile ``SIGNOFF PASS``):
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row mlse_lane:routing: remove the row
+   FAIL  drc          (the same for the row mlse_lane:drc)
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst wire2005/A 0.3676 ns (at most 0.32), wire1092/A 0.3432 ns (at most 0.32)
+   OPEN  slack        29 of 30 items passed
+           fail setup/func/SS: -0.018839 ns (at least 0), u_lms.gen_group[0].tap_q[0]_reg/QN to u_lms.r2_tap_step[3]_reg/D; 31 of 6798 endpoints miss, by 0.2026 ns in all
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/SS/lane_clk: 0.056614 ns (at most 0.05), filled_alpha_reg/CLK at 0.5521, mean 0.4955; 1 of 600 port registers over
+   OPEN  mutants      1 of 2 items passed   (25 of 30)
+   SIGNOFF FAIL mlse_lane (not signed off): 23 passed; failed: routing, drc; open: mutants, slack, clocks, electrical
+
+The FAIL verdict comes from the routing and drc rows, under which nothing
+fails any more: the router left no violation and the deck no marker, so
+both rows are removed. Hold passes in both modes at every corner (+4.1 ps
+at FF), as do the clock slew at TT and the port registers at TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - fourth run
+     - fifth run
+   * - setup at SS, func
+     - 0
+     - -83.7 ps, 66 endpoints
+     - -18.8 ps, 31 endpoints
+   * - hold at FF
+     - 0
+     - -16.0 ps
+     - +4.1 ps
+   * - router violations, deck markers
+     - 0
+     - 9, 12
+     - 0, 0
+   * - pins over the slew limit at SS
+     - 0
+     - 23 (worst 363.7 ps)
+     - 3 (worst 367.6 ps)
+   * - clock slew at TT
+     - 60 ps
+     - 81.9 ps
+     - within the limit
+   * - port registers against the mean at SS
+     - 50 ps
+     - 108.6 ps
+     - 56.6 ps
+   * - power with the tiles
+     - none set
+     - 465.4 mW
+     - 464.7 mW
+
+What is left, read from the fifth run's database:
+
+* Setup: the worst path runs from ``u_lms.gen_group[0].tap_q[0]_reg`` (x =
+  194.7 µm) through five repeaters to the group sum adders at x = 278 µm
+  and back to ``u_lms.r2_tap_step[3]_reg`` at x = 206 µm, 185 ps of
+  repeated wire in a path of 1.46 ns. The placer puts the adders between
+  the groups' middle and the lane sum registers (x = 246 to 271 µm), and
+  the step and accumulator registers west of them (186 to 247 µm). The
+  paths from the tiles into the group registers keep 130 ps or more
+  (group 0), so the groups can move further in.
+* Electrical: ``net2006`` runs 96 µm from a ``BUFx12f`` at x = 168.5 µm to
+  the next repeater (``wire2005``), with a branch to tile 3's pin, and
+  reads 367.6 ps at SS after routing. The 25 % margin at global route did
+  not reach it.
+* Clocks: ``filled_alpha_reg`` arrives 56.6 ps after the port registers'
+  mean at SS (552.1 ps against 495.5 ps).
+
+A trial with the group registers at 0.8 of the way to the centre and the
+spine's repeater spacing at 60 µm (scratch folder, not kept) put 4,195
+repeaters into 2,047 nets at the tree stage (1,857 into 980 nets at 100
+µm), and its global route was still removing overflow at its 30th extra
+iteration after 29 minutes, so it was stopped.

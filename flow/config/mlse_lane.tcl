@@ -53,6 +53,10 @@ set max_wire_length 100
 set setup_margin 10
 set hold_margin 20
 
+# The fourth top run's spine nets read up to 364 ps at SS after routing (14 %
+# over the limit) where the global-route repair had left them within it.
+set slew_margin 25
+
 # GLOBAL ROUTE
 set routing_adjustment 0.25
 

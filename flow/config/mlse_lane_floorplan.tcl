@@ -14,6 +14,7 @@ set tile_halo 0.27
 set row_min_width 3.0           ;# drops the rows left in the channels, keeps the strips
 set core_margin 0.270           ;# keeps the outer rails and their vias inside the die
 set fixed_reach 8.0             ;# reach of the fixed registers from a pin or a group's middle
+set group_pull 0.5              ;# group registers halfway from the group's middle to the centre
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
