@@ -144,3 +144,48 @@ overflow and DRC have no figure until the clock tree and routing run.
      - die 534.5 x 277.3 µm
      - top routing
 
+   * - tile routed a fourth time: 15 % slew margin in the global-route repair
+     - GDS, whole ``signoff run``: ``SIGNOFF PASS``
+     - +11.7 (sign-off: slack PASS in both modes at every corner)
+     - 0
+     - +4.4 ps at FF (sign-off: PASS)
+     - 0
+     - 0 router violations, deck clean, worst slew 273.5 ps at SS
+     - 2,412 hold buffers, 5,158 µm², 64 %
+     - tile routing
+   * - top: M6 straps centred, 25 % slew margin, group registers halfway in, flop-only leaf split
+     - GDS, whole ``signoff run``
+     - -18.8 (finish and sign-off)
+     - -202.6
+     - +11.2 ps at FF (finish), +4.1 ps (sign-off)
+     - 0
+     - 0 router violations, deck clean; 3 pins over the slew limit at SS
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top trial: group registers 0.8 of the way in, spine repeaters every 60 µm
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - still iterating at the 30th extra iteration
+     - not run
+     - 4,195 spine repeaters in 2,047 nets
+     - top routing
+   * - top trial: group registers 0.7 of the way in
+     - global route, failed
+     - not reached
+     - not reached
+     - not reached
+     - incremental route after the timing repair ended with congestion (``GRT-0116``)
+     - not run
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top: fifth run's routed layout with 43 cells moved to SLVT on the failing paths
+     - GDS, whole ``signoff run``
+     - +9.7 (finish)
+     - 0
+     - +11.2 ps at FF (finish)
+     - 0
+     - wires unchanged
+     - die 534.5 x 277.3 µm
+     - top routing

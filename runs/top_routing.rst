@@ -354,7 +354,7 @@ Changes (``make lane``, 12 threads, on the tile's fourth run):
 * Group registers halfway from their group's middle to the die's centre
   (``group_pull`` 0.5): the west groups at x = 202.7 µm, the east ones at
   333.8 µm (137 and 399 µm before).
-* Long leaves are split only where all sinks are flops (``runs/clock_tree.rst``),
+* Long leaves are split only where all sinks are flops (clock tree record),
   so that no clock gate is driven through a split buffer, and a leaf whose
   driver stands more than 40 µm from its sinks gets a buffer halfway (none
   in this run).
@@ -452,8 +452,46 @@ What is left, read from the fifth run's database:
 * Clocks: ``filled_alpha_reg`` arrives 56.6 ps after the port registers'
   mean at SS (552.1 ps against 495.5 ps).
 
-A trial with the group registers at 0.8 of the way to the centre and the
-spine's repeater spacing at 60 µm (scratch folder, not kept) put 4,195
-repeaters into 2,047 nets at the tree stage (1,857 into 980 nets at 100
-µm), and its global route was still removing overflow at its 30th extra
-iteration after 29 minutes, so it was stopped.
+Trials after the fifth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ran in a scratch folder on the fifth run's inputs and was not kept.
+
+* Group registers at 0.8 of the way to the centre and the spine's
+  repeater spacing at 60 µm: 4,195 repeaters in 2,047 nets at the tree
+  stage (1,857 in 980 nets at 100 µm). Its global route was still removing
+  overflow at its 30th extra iteration after 29 minutes and was stopped.
+* Group registers at 0.7 of the way, repeaters at 100 µm: the initial
+  global route converged, but the incremental route after the timing
+  repair stopped the stage with ``GRT-0116`` (congestion). A trial of the
+  fifth run's own settings at 6 threads (on the tile's third-run views)
+  stopped the same way after ``repair_design``, where the 12-thread run
+  passed. The incremental routes have no overflow iterations of their own,
+  so a stage can fail on a small overflow. This is a weakness of the flow
+  that is not fixed.
+* A repair on the routed layout with resizing and buffering, then
+  ``global_route -start_incremental`` / ``-end_incremental`` with the wires
+  of the 202 touched nets destroyed, and ``detailed_route``: the repair read
+  +5.2 ps (6 buffers, 61 cells resized, 51 of them Vt swaps), but the
+  router took up every net of the top, 713,287 violations at 40 % of its
+  first pass, and was stopped.
+
+Fifth run with Vt swaps on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eco stage (``flow/eco.tcl``) now extracts the routed top, reads the
+parasitics at both corners and moves combinational cells on paths within
+5 ps of failing from LVT to their SLVT twins, one cell per path and round,
+until no path is left. The twins share footprint and pins, so no wire
+changes. On the fifth run's routed database:
+
+.. code-block:: text
+
+   worst slack max -18.8
+   swap round 0: 43 endpoints within 5 ps, 43 cells to SLVT
+   swap round 1: 0 endpoints within 5 ps, 0 cells to SLVT
+   cells moved to SLVT: 43
+   worst slack max 9.7
+
+Finish: setup +9.7 ps, hold +11.2 ps. The slack row was removed from
+``signoff/pending`` ahead of the whole run below.

@@ -9,23 +9,22 @@ register file on `fabric_clk` loads and reads them. The block is sixteen
 copies of the hardened tile `mlse_tile` (four symbol positions each) in a
 ring around a horizontal spine that holds the control top `mlse_lane`.
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through whole `signoff run`s in both modes at every corner.
+The design is **not signed off** as a whole. The tile is: its fourth
+routed run reads `SIGNOFF PASS` in a whole `signoff run` (27 checks, both
+modes, every corner). The top is routed to GDS and has been through whole
+runs in both modes at every corner.
 
-* Tile: `SIGNOFF OPEN`, 26 checks pass, among them routing (no router
-  violation left), LVS, DRC, setup (+1.7 ps) and hold (+2.6 ps) in both
-  modes at every corner, clocks, IR drop, gate-level simulation and the
-  outline goal. Open: `electrical`, 7 pins of one net 23 ps over the
-  320 ps slew limit at SS after routing.
-* Top: its fourth whole run passes 21 checks, among them LVS, gate-level
-  simulation, crossings, power and now the static drop (1.08 % and 1.48 %
-  against 2.5 %). Its verdict is `SIGNOFF FAIL` only because the `ir`
-  pending row had become stale; the row is removed. Open: setup -83.7 ps
-  and hold -16.0 ps, clocks (slew 81.9 ps at TT, two port registers
-  108.6 ps off the mean behind one late clock gate), electrical (23 pins),
-  routing and DRC (9 router violations and 12 deck markers, all at one
-  M6 strap on the die's north edge), mutants and the tile's verdict. The
-  RTL is frozen and the outline fixed (534.492 x 277.290 µm).
+* Tile: `SIGNOFF PASS`, among them routing, LVS, DRC, setup (+11.7 ps)
+  and hold (+4.4 ps), clocks, electrical (worst slew 273.5 ps at SS
+  against 320), IR drop, gate-level simulation and the outline goal.
+* Top: its fifth run, with 43 cells moved to SLVT on the routed layout,
+  passes setup (+9.7 ps) and hold (+4.1 ps) in both modes at every
+  corner, routing and DRC (no router violation, no deck marker), LVS,
+  static drop, levels, gate-level simulation and power. Open, each a row
+  of `signoff/pending`: one port register 6.6 ps beyond the 50 ps bound at
+  SS (`clocks`), 3 pins over the 320 ps slew limit at SS on one spine net
+  (`electrical`), and mutants (25 of 30). The RTL is frozen and the
+  outline fixed (534.492 x 277.290 µm).
 
 ![Routed mlse_lane, M2 to M7: sixteen tiles in two rows around the spine](runs/mlse_lane_final.png)
 
@@ -33,24 +32,26 @@ been through whole `signoff run`s in both modes at every corner.
 
 Figures come from the runs recorded in `runs/` on the commit that carries
 this README. "Sign-off" figures are from whole `signoff run`s on the
-routed levels (`signoff/mlse_tile.toml`, `signoff/mlse_lane.toml`); the
-top's are from its fourth whole run, on the tile's third run (the second
-top run is void, see the top routing record). Flow figures are the
-flow's own, at SS with 5 % derates and uncertainty, in the functional mode.
+routed levels (`signoff/mlse_tile.toml`, `signoff/mlse_lane.toml`): the
+tile's fourth run and the top's fifth run with its Vt swaps. Flow figures
+are the flow's own, at SS with 5 % derates and uncertainty, in the
+functional mode; "flat" figures come from `make own-checks` on the same
+databases.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| lane clock, tile | 1.0 GHz at SS | sign-off setup +1.7 ps, all modes and corners | tile routing |
-| hold, tile | met at FF | sign-off hold +2.6 ps | tile routing |
-| lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup -83.7 ps at SS (66 endpoints), flat timing the same | top routing |
-| hold, top | met at FF | sign-off -16.0 ps (2 endpoints); flat -16.0 ps func, -19.2 ps shift | top routing |
-| lane clock insertion | 590 ps, tiles included | tile 208.8 ps; flat at SS 639.1 ps, a miss | tile routing, top routing |
-| skew | 100 ps | tile 20.5 ps; flat at SS 154.4 ps over both levels, a miss; tile pins spread 25.8 ps | tile routing, top routing |
-| port registers against their level's mean | 50 ps | tile 11.5 ps; top 108.6 ps at SS on 2 registers behind one late gate, a miss | tile routing, top routing |
-| clock slew at TT | 60 ps | tile 40.9 ps; top 81.9 ps (14 pins over) | tile routing, top routing |
+| lane clock, tile | 1.0 GHz at SS | sign-off setup +11.7 ps, all modes and corners | tile routing |
+| hold, tile | met at FF | sign-off hold +4.4 ps | tile routing |
+| lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup +9.7 ps at SS, flat the same | top routing |
+| hold, top | met at FF | sign-off +4.1 ps; flat +4.4 ps func and shift, tile to top +18.1 ps | top routing |
+| lane clock insertion | 590 ps, tiles included | tile 208.9 ps; flat at SS 561.0 ps | tile routing, top routing |
+| skew | 100 ps | tile 19.7 ps; flat at SS 88.9 ps over both levels; tile pins spread 19.9 ps | tile routing, top routing |
+| port registers against their level's mean | 50 ps | tile 10.5 ps; top 56.6 ps at SS on `filled_alpha_reg`, a miss (TT and FF pass) | tile routing, top routing |
+| clock slew at TT | 60 ps | tile 37.5 ps; top passes in sign-off at the flops, flat 99.4 ps at one split buffer's input, a miss | tile routing, top routing |
 | static IR drop in a tile | 0.5 % | 0.092 % at the workload's 27.8 mW (sign-off) | tile routing |
 | static IR drop at the top | 2.5 % | 1.08 % VDD, 1.48 % VSS from the bump model (sign-off) | top routing |
-| routing and DRC | clean | tile clean; top 9 router violations and 12 deck markers, all at one M6 strap on the north edge | tile routing, top routing |
+| routing and DRC | clean | both levels clean | tile routing, top routing |
+| slew | 320 ps at every corner | tile 273.5 ps at SS; top 367.6 ps on 3 pins at SS, a miss | tile routing, top routing |
 | LVS | clean | both levels pass | tile routing, top routing |
 | decisions, taps, α against the model | bit exact | 11 of 11 bench runs pass, RTL and tile netlists | `signoff --only bench`, tile `gatesim` |
 | random valid drop-outs | at least 1 per 100 cycles | 48 drop-outs, longest valid run 58, bit exact | bench `dropout` |
@@ -70,36 +71,30 @@ flow's own, at SS with 5 % derates and uncertainty, in the functional mode.
 
 ## Open items
 
-* Tile `electrical` (`signoff/pending`): one net (`_28827_`, an `INVx1`
-  with ten loads over 22 by 48 µm) reaches 343 ps of slew at SS after
-  routing, within the limit at global route. `repair_design` on the routed
-  tile finds it, but an ECO session on the routed database re-routed the
-  whole tile and stopped on a connectivity error; the next step is a slew
-  margin in the global-route repair, which reruns the tile from global
-  route and the top after it.
-* Top, every item from its fourth whole run (`runs/top_routing.rst`), each
-  a row of `signoff/pending` with its figure:
-  * routing and DRC: the M6 VSS strap that the 5.4 µm pitch puts at the
-    die's north edge, against the AHB pins there (9 router violations, 12
-    markers); the straps' offset is to change;
-  * setup -83.7 ps on LMS paths of about 1.1 ns, hold -16.0 ps, and two
-    port registers 108.6 ps late: a leaf split put a `BUFx4` on a
-    clock-gate net, and the step gate's clock-to-output reads 113.8 ps;
-  * clock slew 81.9 ps at TT; electrical: 23 pins over 320 ps at SS;
-  * a whole run on the changed pending list (without the stale `ir` row)
-    was not made in this session; `ir` alone passes on it.
-* The project's own checks on the routed top: flat insertion 639.1 ps and
-  skew 154.4 ps at SS miss their limits (590, 100), as does the clock slew
-  (258.9 ps at SS on the step gate's clock pin); flat hold -16.0 ps
-  (func) and -19.2 ps (shift), tile-to-top hold now +13.2 ps. The flat
-  shift-mode setup session reports `scan_en` against the lane to fabric
-  bound, a path the mode does not have (the script leaves `scan_en` free),
-  which is a weakness of that session.
-* A top run made while the tile's own sign-off run was rewriting
-  `build/signoff/mlse_tile` counted the tiles at 0 mW and passed `ir`;
-  that run is void. Run the tile's sign-off to its end before the top's.
-* The top's mutant score (`signoff/pending`): the five survivors show at
-  no output within the specification.
+* Top `clocks` (`signoff/pending`): `filled_alpha_reg` arrives 56.6 ps
+  after the port registers' mean at SS (552.1 against 495.5 ps), 6.6 ps
+  beyond the bound; TT and FF pass.
+* Top `electrical`: 3 pins over the 320 ps slew limit at SS (worst
+  367.6 ps), 1 at TT and FF, on one spine net of 96 µm between repeaters
+  with a branch to tile 3's pin. The global-route repair with a 25 % margin
+  did not reach it, and a shorter repeater spacing (60 µm) left the global
+  route congested.
+* Top mutants: the five survivors show at no output within the
+  specification (verification plan, Mutants).
+* The project's own flat checks on the final top: the clock slew at TT
+  reads 99.4 ps at the input of one split buffer on the west input gate's
+  leaf (sign-off, which reads the flops' clock pins, passes), and the port
+  register above. The flat shift-mode setup session reports `scan_en`
+  against the lane to fabric bound (-4,148.4 ps), a path that the mode
+  does not have (the session leaves `scan_en` free), which is a weakness of
+  that session.
+* The flow's incremental global routes have no overflow iterations of
+  their own: two trials stopped on `GRT-0116` after repair, and the
+  routed-layout repair of the top is limited to Vt swaps, because an
+  incremental detailed route re-routed every net (top routing record).
+* Run the tile's sign-off to its end before the top's: a top run made
+  while the tile's run was rewriting `build/signoff/mlse_tile` counted
+  the tiles at 0 mW.
 * The adaptation's limits found by the model (design review DR13, DR14).
 * The locked planned sizes (50,000 cells a tile, 24,000 for the top) are
   twice the requirements' 25,000 and 12,000, so the size check bounds less
@@ -144,6 +139,9 @@ reset simulation), `make check-flow`.
 
 Stages skip themselves when the content of their inputs, and the pinned
 thread count of their level, is unchanged.
+Run a top sign-off alone: beside the flat reports (three sessions of
+several GB each) it was stopped by the kernel's out-of-memory killer on
+this 47 GB machine. `make signoff` runs them one after the other.
 `build/` may be a link to a cache folder.
 
 | folder | contents |
