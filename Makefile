@@ -101,7 +101,7 @@ tile-route lane-route: %-route: %-grt
 # database.
 tile-eco lane-eco: %-eco: %-route
 	@$(STAGE) $(LEVEL_$*) eco build/$(LEVEL_$*)/6_eco.odb \
-	  flow/eco.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
+	  flow/eco.tcl flow/vt_swap.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
 	  $(OPENROAD_$*) flow/eco.tcl
 
 # FINISH

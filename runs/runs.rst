@@ -180,12 +180,21 @@ overflow and DRC have no figure until the clock tree and routing run.
      - not run
      - die 534.5 x 277.3 µm
      - top routing
-   * - top: fifth run's routed layout with 43 cells moved to SLVT on the failing paths
+   * - top: fifth run's routed layout with 43 cells moved to SLVT, swaps chosen in the eco session
      - GDS, whole ``signoff run``
-     - +9.7 (finish)
+     - +9.7 (finish and sign-off)
      - 0
-     - +11.2 ps at FF (finish)
+     - +11.2 ps at FF (finish), +4.1 ps (sign-off)
      - 0
-     - wires unchanged
+     - 13,611 M2 minimum-area markers and more: the extraction dropped the router's patches; ``routing`` and ``drc`` fail
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top: the same swaps chosen in a session of their own
+     - GDS, ``signoff run --only routing,slack,lvs``
+     - +9.7 (finish and sign-off)
+     - 0
+     - +11.2 ps at FF (finish), +4.1 ps (sign-off)
+     - 0
+     - routing and LVS pass; the deck not run
      - die 534.5 x 277.3 µm
      - top routing

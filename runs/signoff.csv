@@ -9,8 +9,8 @@ mlse_lane,exceptions,10
 mlse_lane,hold_slack_ns,0.004118
 mlse_lane,max_delays_ns,1
 mlse_lane,period_ns,1
-mlse_lane,power_mw,464.69
-mlse_lane,setup_slack_ns,-0.018839
+mlse_lane,power_mw,464.696
+mlse_lane,setup_slack_ns,0.00965
 mlse_lane,synth_cells,7896
 mlse_lane,timed_endpoints,13956
 mlse_lane,wire_length_um,497277

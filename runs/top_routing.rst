@@ -495,3 +495,48 @@ changes. On the fifth run's routed database:
 
 Finish: setup +9.7 ps, hold +11.2 ps. The slack row was removed from
 ``signoff/pending`` ahead of the whole run below.
+
+Sign-off of the Vt swaps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole run (``-j 8 --record``) was stopped by the kernel's
+out-of-memory killer (the sign-off process at 11.8 GB) while the flat
+reports of ``make own-checks`` ran beside it, and gave no verdict. Run
+again alone:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   FAIL  routing      5 of 21 items passed
+           fail rules/Min_Area/M2: 13611 in .../routing/violations.txt
+   FAIL  drc          3 of 9 items passed
+   OPEN  clocks       15 of 16 items passed  (filled_alpha_reg 56.6 ps, unchanged)
+   OPEN  electrical   7 of 13 items passed   (3 pins at SS, unchanged)
+   OPEN  mutants      1 of 2 items passed    (25 of 30)
+   SIGNOFF FAIL mlse_lane (not signed off): 24 passed; failed: routing, drc; open: mutants, clocks, electrical
+
+Setup passes at every corner in both modes (+9.65 ps), but the layout lost
+the router's patches: the eco stage had extracted the routed top in the
+same session that wrote it, and the extraction drops them (the finish stage
+writes its views ahead of its own extraction for the same reason). The
+record (``runs/signoff.csv``) holds this run's figures.
+
+The swaps are now chosen in a session of their own (``flow/vt_swap.tcl``,
+which writes the list), and the eco stage applies the list to the routed
+database it read. The same 43 cells moved, finish read +9.7 ps and +11.2
+ps again, and a partial run on the result
+(``signoff run --only routing,slack,lvs -j 4``, scratch output folder, on
+a pending list that still held the slack and routing rows) read:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed
+           fail pending/*: nothing fails under the pending row mlse_lane:slack: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row mlse_lane:routing: remove the row
+   PASS  lvs          7 of 7 items passed
+   figures: setup_slack_ns=0.00965 hold_slack_ns=0.004118
+
+So routing, slack and LVS pass on the committed flow's layout. The deck
+(``drc``, 49 minutes of the whole run) and the other checks were not run
+on it in this session; a whole run is the first step of the next session.
