@@ -198,3 +198,12 @@ overflow and DRC have no figure until the clock tree and routing run.
      - routing and LVS pass; the deck not run
      - die 534.5 x 277.3 µm
      - top routing
+   * - top: the same layout, whole run on commit 9567213
+     - GDS, whole ``signoff run``
+     - +9.7 (sign-off)
+     - 0
+     - +4.1 ps (sign-off)
+     - 0
+     - 0 (routing and ``drc`` pass); ``SIGNOFF OPEN`` on clocks, electrical, mutants
+     - die 534.5 x 277.3 µm
+     - top routing

@@ -537,6 +537,33 @@ a pending list that still held the slack and routing rows) read:
    PASS  lvs          7 of 7 items passed
    figures: setup_slack_ns=0.00965 hold_slack_ns=0.004118
 
-So routing, slack and LVS pass on the committed flow's layout. The deck
-(``drc``, 49 minutes of the whole run) and the other checks were not run
-on it in this session; a whole run is the first step of the next session.
+So routing, slack and LVS pass on the committed flow's layout.
+
+Whole run of the committed eco stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run (``signoff run signoff/mlse_lane.toml -j 8 --record``, alone
+on the machine, 50 minutes of it in ``drc``) on the database that the
+committed flow rebuilds (commit 9567213, every stage skipped by ``make
+lane``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst wire2005/A 0.3676 ns (at most 0.32), wire1092/A 0.3432 ns (at most 0.32)
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/SS/lane_clk: 0.056614 ns (at most 0.05), filled_alpha_reg/CLK at 0.5521, mean 0.4955
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 303 of the die's 1512 windows; --seed draws others
+   figures: ... power_mw=464.7 period_ns=1 setup_slack_ns=0.00965 hold_slack_ns=0.004118 ...
+   SIGNOFF OPEN mlse_lane (not signed off): 26 passed; open: mutants, clocks, electrical
+
+Routing and the deck pass on the Vt-swapped layout, and the verdict is
+open only on the three pending rows. The figures equal the record's, so
+``runs/signoff.csv`` did not change. The deck ran on the 303 windows that
+the command draws, not on all 1,512 of the die.

@@ -20,12 +20,10 @@ runs in both modes at every corner.
 * Top: its fifth run passes routing and DRC (no router violation, no deck
   marker), LVS, hold, static drop, levels, gate-level simulation and
   power, and missed setup by 18.8 ps. With 43 cells moved to SLVT on the
-  routed layout, setup passes (+9.7 ps) in both modes at every corner;
-  the first whole run of that stage failed routing and DRC because its
-  extraction dropped the router's patches. The committed stage chooses the
-  swaps in a session of its own, and a partial run (routing, slack, LVS)
-  passes on its layout; the deck and a whole run were not run on it in
-  this session. Open, each a row of `signoff/pending`: one port register
+  routed layout, setup passes (+9.7 ps) in both modes at every corner.
+  The whole run on the committed flow's layout reads `SIGNOFF OPEN`: 26
+  checks pass, routing and DRC among them (the deck on the 303 windows
+  that the command draws). Open, each a row of `signoff/pending`: one port register
   6.6 ps beyond the 50 ps bound at SS (`clocks`), 3 pins over the 320 ps
   slew limit at SS on one spine net (`electrical`), and mutants (25 of 30).
   The RTL is frozen and the outline fixed (534.492 x 277.290 µm).
@@ -55,7 +53,7 @@ databases.
 | clock slew at TT | 60 ps | tile 37.5 ps; top passes in sign-off at the flops, flat 99.4 ps at one split buffer's input, a miss | tile routing, top routing |
 | static IR drop in a tile | 0.5 % | 0.092 % at the workload's 27.8 mW (sign-off) | tile routing |
 | static IR drop at the top | 2.5 % | 1.08 % VDD, 1.48 % VSS from the bump model (sign-off) | top routing |
-| routing and DRC | clean | tile clean; top clean in its fifth run; on the Vt-swapped layout routing passes and the deck was not run | tile routing, top routing |
+| routing and DRC | clean | tile clean; top clean, Vt swaps included | tile routing, top routing |
 | slew | 320 ps at every corner | tile 273.5 ps at SS; top 367.6 ps on 3 pins at SS, a miss | tile routing, top routing |
 | LVS | clean | both levels pass | tile routing, top routing |
 | decisions, taps, α against the model | bit exact | 11 of 11 bench runs pass, RTL and tile netlists | `signoff --only bench`, tile `gatesim` |
@@ -93,9 +91,6 @@ databases.
   against the lane to fabric bound (-4,148.4 ps), a path that the mode
   does not have (the session leaves `scan_en` free), which is a weakness of
   that session.
-* Top DRC and a whole sign-off run on the committed eco stage (swaps
-  chosen in their own session): not run in this session; routing, slack
-  and LVS pass on it in a partial run.
 * The flow's incremental global routes have no overflow iterations of
   their own: two trials stopped on `GRT-0116` after repair, and the
   routed-layout repair of the top is limited to Vt swaps, because an
