@@ -207,3 +207,39 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 0 (routing and ``drc`` pass); ``SIGNOFF OPEN`` on clocks, electrical, mutants
      - die 534.5 x 277.3 µm
      - top routing
+   * - top trial: split-leaf relays, slew repair at the end of grt
+     - global route, failed
+     - not reached
+     - not reached
+     - not reached
+     - incremental route after the slew repair ended with congestion (``GRT-0116``)
+     - not run
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top trial: the same, incremental routes allowed to leave congestion
+     - global route, stopped
+     - -129.4 (setup repair's first iteration after 23 minutes)
+     - not reached
+     - not reached
+     - left by the incremental route
+     - not run
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top trial: the same, a full global route after each repair
+     - global route
+     - -24.9
+     - -50.7
+     - -19.7 ps at FF
+     - 0
+     - not run (detailed route stopped)
+     - 9 pins over the slew limit on the estimate
+     - top routing
+   * - top trial: own global-route script, full route after the first slew repair only
+     - global route, not ended in this session
+     - -38.4 (after the setup repair)
+     - not reached
+     - not reached
+     - 0 after the full route
+     - not run
+     - 18 pins over the slew limit after the setup repair
+     - top routing

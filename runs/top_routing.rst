@@ -567,3 +567,63 @@ Routing and the deck pass on the Vt-swapped layout, and the verdict is
 open only on the three pending rows. The figures equal the record's, so
 ``runs/signoff.csv`` did not change. The deck ran on the 303 windows that
 the command draws, not on all 1,512 of the die.
+
+Trials on the last two top items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both open top items trace to wires that the flow did not look at again.
+
+* ``clocks``: ``filled_alpha_reg`` and three more port registers hang on
+  the far group of the west input gate's split leaf. Its group buffer
+  (``..._split11354``, x = 196 µm) stands 112 µm from the ``BUFx12`` that
+  drives it (x = 84 µm), with no repeater between them; flat timing reads
+  99.4 ps of clock slew at its input at TT, and its stage 72 to 76 ps at SS.
+* ``electrical``: the grt stage's own closing report (global-route
+  estimate) still lists 16 pins over the limit, among them
+  ``wire1092/A`` at 583.8 ps and ``wire2005/A`` at 467.2 ps: the setup and
+  hold repairs and their incremental routes came after the slew repair,
+  and nothing repaired slew again.
+
+Each trial ran in a scratch copy of the repository on the fifth run's
+inputs; none was kept.
+
+* A relay buffer halfway between a split leaf's driver and any group
+  buffer more than 40 µm from it (three relays at the top), and a second
+  slew repair at the end of the grt stage. The clock stage placed the
+  relays at x = 143.5, 140.4 and 339.6 µm. The grt stage stopped at the
+  incremental route after the first slew repair (122 slew violations, 224
+  buffers in 106 nets):
+  ``[WARNING GRT-0704] Try reduce the layer adjustment from 25% to 22%``,
+  ``[ERROR GRT-0116] Global routing finished with congestion``. This is
+  the incremental route's weakness recorded above, met again by a small
+  change of the placement.
+* The same with the incremental routes allowed to leave congestion
+  (``-allow_congestion``): the setup repair that followed stayed in its
+  first iteration for 23 minutes (the fifth run's whole grt stage took
+  14), since each incremental update then routes again every net through
+  the congested gcells. Stopped.
+* A full global route, with its overflow iterations, after each repair in
+  place of the incremental routes: each route converged (4 to 9 minutes),
+  19 pins were over the limit after the timing repairs and 9 after the
+  last slew repair and its route (``wire1981/A`` 429.4 ps), and the stage
+  closed at setup -24.9 ps and hold -19.7 ps, where the hold repair had
+  left +19.6 ps on the route before. Hold that far from met at global
+  route was not worth a detailed route, which was stopped.
+* A separate script for the top's global route: a full global route after
+  the first slew repair (in place of the incremental route that stopped on
+  ``GRT-0116``), a second slew repair between the setup and the hold
+  repair, and the incremental route after the hold repair as before. The
+  full route converged (4 minutes), the setup repair closed at -38.4 ps
+  (the fifth run's, on its incremental route, at +8.3 ps) and 18 pins were
+  over the limit after it. The second slew repair was still running 15
+  minutes later when this record was written, and the trial was left to
+  run outside the session's landing; it is not part of the flow, and its
+  outcome is not known here.
+
+A note for any change of ``flow/grt.tcl``: it is an input of the tile's
+grt stage too. A slew count (``sta::max_slew_violation_count``) placed
+between the tile's setup and hold repairs, with no repair behind it,
+changed the tile's global-route database (the stage's log was the same
+but for run times), so the signed-off tile would have been routed again.
+A slew count after the last incremental route left it byte for byte the
+same. Changes for the top belong in a script of its own.

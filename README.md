@@ -76,12 +76,18 @@ databases.
 
 * Top `clocks` (`signoff/pending`): `filled_alpha_reg` arrives 56.6 ps
   after the port registers' mean at SS (552.1 against 495.5 ps), 6.6 ps
-  beyond the bound; TT and FF pass.
+  beyond the bound; TT and FF pass. Cause: the far group buffer of the
+  west input gate's split leaf stands 112 µm from its driver with no
+  repeater. A relay there is written but not in the flow: with it, the
+  top's global route stopped on `GRT-0116` (top routing record, trials on
+  the last two top items).
 * Top `electrical`: 3 pins over the 320 ps slew limit at SS (worst
-  367.6 ps), 1 at TT and FF, on one spine net of 96 µm between repeaters
-  with a branch to tile 3's pin. The global-route repair with a 25 % margin
-  did not reach it, and a shorter repeater spacing (60 µm) left the global
-  route congested.
+  367.6 ps), 1 at TT and FF. Cause: the grt stage repairs slew before the
+  timing repairs and not after, and its closing estimate lists 16 pins
+  over the limit. A second slew repair needs a route that the flow can
+  converge after it; two trial orders failed (hold -19.7 ps at global
+  route, or a 23-minute stall in the setup repair), and a third had not
+  ended when this README was written.
 * Top mutants: the five survivors show at no output within the
   specification (verification plan, Mutants).
 * The project's own flat checks on the final top: the clock slew at TT
