@@ -27,6 +27,23 @@ if {$design eq "mlse_lane"} {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
   puts "cells moved to SLVT: [expr {[llength $swaps] / 2}]"
+
+  # CLOCK GATE
+  # The west input gate's far leaf group holds four port registers that
+  # sign-off read 56.6 ps after the port registers' mean at SS in the fifth
+  # run (limit 50): its group buffer stands 112 um from its driver. The
+  # gate moves from RVT to its SLVT twin, which brings its 59 flops 12.0 ps
+  # earlier at SS on the routed layout's extraction; the project's own
+  # derated session then read hold at FF of at least 17.4 ps into the
+  # branch and 22.0 ps out of it, and setup into it of at least 383.8 ps.
+  foreach {name master} {u_input.u_west_gate.u_icg ICGx1_ASAP7_75t_SL} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock gate $name not found"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "clock gate $name moved to $master"
+  }
 }
 
 # ROUTER VIOLATIONS

@@ -217,3 +217,28 @@ routed layout sign-off passes the clock slew at TT and the port registers
 at TT and FF; at SS ``filled_alpha_reg`` reads 56.6 ps from the port
 registers' mean of 495.5 ps, 6.6 ps over the limit. The step gate's branch
 no longer stands out, and hold passes at FF (+4.1 ps).
+
+Top: the west input gate in SLVT (eco stage)
+--------------------------------------------
+
+``filled_alpha_reg`` and three more port registers hang on the far group
+of the west input gate's split leaf. The split put that group's buffer at
+the group's middle (x = 196 µm), 112 µm from the ``BUFx12`` that drives
+both groups (x = 84 µm), with no repeater between them: flat timing reads
+99.4 ps of clock slew at the buffer's input at TT, and the stage 72 to
+76 ps at SS. A relay halfway for such groups is written (three at the
+top), but with it the global route stopped on ``GRT-0116`` (top routing
+record), so it is not in the flow.
+
+The gate itself, ``u_input.u_west_gate.u_icg``, was the kit's RVT
+``ICGx1``. The eco stage now moves it to its SLVT twin on the routed
+layout, after the data-path swaps; twins share footprint and pins, so no
+wire changes. In the project's own derated session on the extracted
+layout this brought the branch's 59 flops 12.0 ps earlier at SS
+(``filled_alpha_reg`` 589.0 -> 576.9 ps, a session with derates, not
+sign-off's figure), left hold at FF at 17.4 ps or more into the branch and
+22.0 ps or more out of it, and setup into it at 383.8 ps or more. In the
+whole sign-off run that followed (top routing record, "West input gate in
+SLVT") the port registers read 46.4 ps from their mean at SS, 42.6 ps at
+TT and 40.0 ps at FF (limit 50), all at ``filled_alpha_reg``; the margin
+at SS is 3.6 ps.

@@ -235,11 +235,20 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 9 pins over the slew limit on the estimate
      - top routing
    * - top trial: own global-route script, full route after the first slew repair only
-     - global route, not ended in this session
+     - global route, stopped in the second slew repair after 40 minutes
      - -38.4 (after the setup repair)
      - not reached
      - not reached
      - 0 after the full route
      - not run
      - 18 pins over the slew limit after the setup repair
+     - top routing
+   * - top: the same layout with the west input gate in SLVT (eco stage)
+     - GDS, whole ``signoff run``
+     - +9.7 (finish and sign-off)
+     - 0
+     - +12.7 ps at FF (finish), +4.4 ps (sign-off)
+     - 0
+     - 0 (routing and ``drc`` pass); port registers 46.4 ps at SS; ``SIGNOFF OPEN`` on electrical, mutants
+     - die 534.5 x 277.3 µm
      - top routing

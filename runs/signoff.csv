@@ -6,7 +6,7 @@ mlse_lane,core_area_um2,147921
 mlse_lane,die_area_um2,148209
 mlse_lane,excepted_endpoints,1788
 mlse_lane,exceptions,10
-mlse_lane,hold_slack_ns,0.004118
+mlse_lane,hold_slack_ns,0.004411
 mlse_lane,max_delays_ns,1
 mlse_lane,period_ns,1
 mlse_lane,power_mw,464.696

@@ -615,10 +615,9 @@ inputs; none was kept.
   repair, and the incremental route after the hold repair as before. The
   full route converged (4 minutes), the setup repair closed at -38.4 ps
   (the fifth run's, on its incremental route, at +8.3 ps) and 18 pins were
-  over the limit after it. The second slew repair was still running 15
-  minutes later when this record was written, and the trial was left to
-  run outside the session's landing; it is not part of the flow, and its
-  outcome is not known here.
+  over the limit after it. The second slew repair, on the incremental
+  parasitics that the setup repair had left, was still in its first
+  iteration after 40 minutes and was stopped.
 
 A note for any change of ``flow/grt.tcl``: it is an input of the tile's
 grt stage too. A slew count (``sta::max_slew_violation_count``) placed
@@ -627,3 +626,34 @@ changed the tile's global-route database (the stage's log was the same
 but for run times), so the signed-off tile would have been routed again.
 A slew count after the last incremental route left it byte for byte the
 same. Changes for the top belong in a script of its own.
+
+West input gate in SLVT
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The eco stage moves ``u_input.u_west_gate.u_icg`` from ``ICGx1`` RVT to
+its SLVT twin after the data-path swaps (clock tree record, "Top: the
+west input gate in SLVT"). Eco log: ``cells moved to SLVT: 43``,
+``clock gate u_input.u_west_gate.u_icg moved to ICGx1_ASAP7_75t_SL``,
+``router violations left: 0``; finish setup +9.7 ps, hold +12.7 ps. The
+clocks row was taken out of ``signoff/pending`` before the run. Whole run
+(``-j 8 --record``, alone but for the scan flush during the deck):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst wire2005/A 0.3676 ns (at most 0.32), wire1092/A 0.3432 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+           port_skew/func/SS/lane_clk: 0.046356 ns (at most 0.05), filled_alpha_reg/CLK at 0.5414, mean 0.495
+           port_skew/func/TT/lane_clk: 0.042612 ns (at most 0.05), filled_alpha_reg/CLK at 0.4423, mean 0.3996
+           port_skew/func/FF/lane_clk: 0.039971 ns (at most 0.05), filled_alpha_reg/CLK at 0.3882, mean 0.3482
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... setup_slack_ns=0.00965 hold_slack_ns=0.004411 ...
+   SIGNOFF OPEN mlse_lane (not signed off): 27 passed; open: mutants, electrical
+
+``filled_alpha_reg`` moved from 552.1 to 541.4 ps at SS (10.7 ps), and
+sign-off hold from +4.1 to +4.4 ps. The record holds this run's figures.

@@ -20,12 +20,13 @@ runs in both modes at every corner.
 * Top: its fifth run passes routing and DRC (no router violation, no deck
   marker), LVS, hold, static drop, levels, gate-level simulation and
   power, and missed setup by 18.8 ps. With 43 cells moved to SLVT on the
-  routed layout, setup passes (+9.7 ps) in both modes at every corner.
-  The whole run on the committed flow's layout reads `SIGNOFF OPEN`: 26
-  checks pass, routing and DRC among them (the deck on the 303 windows
-  that the command draws). Open, each a row of `signoff/pending`: one port register
-  6.6 ps beyond the 50 ps bound at SS (`clocks`), 3 pins over the 320 ps
-  slew limit at SS on one spine net (`electrical`), and mutants (25 of 30).
+  routed layout, setup passes (+9.7 ps) in both modes at every corner,
+  and with the west input gate in SLVT the port registers come within
+  46.4 ps of their mean at SS (limit 50). The whole run on the committed
+  flow's layout reads `SIGNOFF OPEN`: 27 checks pass, clocks, routing and
+  DRC among them (the deck on the 303 windows that the command draws).
+  Open, each a row of `signoff/pending`: 3 pins over the 320 ps slew limit
+  at SS on spine nets (`electrical`), and mutants (25 of 30).
   The RTL is frozen and the outline fixed (534.492 x 277.290 µm).
 
 ![Routed mlse_lane, M2 to M7: sixteen tiles in two rows around the spine](runs/mlse_lane_final.png)
@@ -36,7 +37,7 @@ Figures come from the runs recorded in `runs/` on the commit that carries
 this README. "Sign-off" figures are from whole `signoff run`s on the
 routed levels (`signoff/mlse_tile.toml`, `signoff/mlse_lane.toml`): the
 tile's fourth run and the top's fifth run, with and without its Vt
-swaps (top routing record). Flow figures
+swaps, and the whole run on this commit's flow (top routing record). Flow figures
 are the flow's own, at SS with 5 % derates and uncertainty, in the
 functional mode; "flat" figures come from `make own-checks` on the same
 databases.
@@ -46,10 +47,10 @@ databases.
 | lane clock, tile | 1.0 GHz at SS | sign-off setup +11.7 ps, all modes and corners | tile routing |
 | hold, tile | met at FF | sign-off hold +4.4 ps | tile routing |
 | lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup +9.7 ps at SS, flat the same | top routing |
-| hold, top | met at FF | sign-off +4.1 ps; flat +4.4 ps func and shift, tile to top +18.1 ps | top routing |
+| hold, top | met at FF | sign-off +4.4 ps; flat +4.4 ps func and shift, tile to top +18.1 ps | top routing |
 | lane clock insertion | 590 ps, tiles included | tile 208.9 ps; flat at SS 561.0 ps | tile routing, top routing |
 | skew | 100 ps | tile 19.7 ps; flat at SS 88.9 ps over both levels; tile pins spread 19.9 ps | tile routing, top routing |
-| port registers against their level's mean | 50 ps | tile 10.5 ps; top 56.6 ps at SS on `filled_alpha_reg`, a miss (TT and FF pass) | tile routing, top routing |
+| port registers against their level's mean | 50 ps | tile 10.5 ps; top 46.4 ps at SS, 42.6 at TT, 40.0 at FF (`filled_alpha_reg`) | tile routing, top routing |
 | clock slew at TT | 60 ps | tile 37.5 ps; top passes in sign-off at the flops, flat 99.4 ps at one split buffer's input, a miss | tile routing, top routing |
 | static IR drop in a tile | 0.5 % | 0.092 % at the workload's 27.8 mW (sign-off) | tile routing |
 | static IR drop at the top | 2.5 % | 1.08 % VDD, 1.48 % VSS from the bump model (sign-off) | top routing |
@@ -74,26 +75,25 @@ databases.
 
 ## Open items
 
-* Top `clocks` (`signoff/pending`): `filled_alpha_reg` arrives 56.6 ps
-  after the port registers' mean at SS (552.1 against 495.5 ps), 6.6 ps
-  beyond the bound; TT and FF pass. Cause: the far group buffer of the
-  west input gate's split leaf stands 112 µm from its driver with no
-  repeater. A relay there is written but not in the flow: with it, the
+* Top port registers: 46.4 ps from their mean at SS passes with 3.6 ps
+  to spare, by a Vt swap of the west input gate on the routed layout. The
+  cause stays: the far group buffer of that gate's split leaf stands
+  112 µm from its driver with no repeater (99.4 ps of clock slew at its
+  input at TT in flat timing). A relay there was tried, and with it the
   top's global route stopped on `GRT-0116` (top routing record, trials on
   the last two top items).
 * Top `electrical`: 3 pins over the 320 ps slew limit at SS (worst
   367.6 ps), 1 at TT and FF. Cause: the grt stage repairs slew before the
   timing repairs and not after, and its closing estimate lists 16 pins
   over the limit. A second slew repair needs a route that the flow can
-  converge after it; two trial orders failed (hold -19.7 ps at global
-  route, or a 23-minute stall in the setup repair), and a third had not
-  ended when this README was written.
+  converge after it; three trial orders failed (hold -19.7 ps at global
+  route, a 23-minute stall in the setup repair, a 40-minute stall in the
+  second slew repair).
 * Top mutants: the five survivors show at no output within the
   specification (verification plan, Mutants).
 * The project's own flat checks on the final top: the clock slew at TT
   reads 99.4 ps at the input of one split buffer on the west input gate's
-  leaf (sign-off, which reads the flops' clock pins, passes), and the port
-  register above. The flat shift-mode setup session reports `scan_en`
+  leaf (sign-off, which reads the flops' clock pins, passes). The flat shift-mode setup session reports `scan_en`
   against the lane to fabric bound (-4,148.4 ps), a path that the mode
   does not have (the session leaves `scan_en` free), which is a weakness of
   that session.
