@@ -657,3 +657,43 @@ clocks row was taken out of ``signoff/pending`` before the run. Whole run
 
 ``filled_alpha_reg`` moved from 552.1 to 541.4 ps at SS (10.7 ps), and
 sign-off hold from +4.1 to +4.4 ps. The record holds this run's figures.
+
+Own checks on the final top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the databases of the run above, after it ended: ``make scan-flush``
+(tile 1 of 1, top 17 of 17 chains; its fault breaks chain 5 and fails),
+``make -k -j 3 reports``, ``make -k -j 3 reports-fault`` (each fault
+target failed as expected), ``make check-floorplan``,
+``check-floorplan-fault``, ``xcheck`` and ``xcheck-fault``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth run with Vt swaps
+     - with the west input gate in SLVT
+   * - flat setup, SS, func
+     - +9.7 ps
+     - +9.7 ps
+   * - flat hold, FF, func and shift
+     - +4.4 ps; tile to top +18.1 ps
+     - +4.4 ps; tile to top +18.1 ps
+   * - insertion at SS, tiles included
+     - 561.0 ps
+     - 549.5 ps (590 at most)
+   * - skew at SS over both levels
+     - 88.9 ps
+     - 77.5 ps (100 at most)
+   * - port registers against the mean
+     - a miss at SS
+     - 45.6 ps at SS, 42.2 ps at TT, none outside 50 ps at FF
+   * - clock slew at TT
+     - 99.4 ps at the far split buffer's input, a miss
+     - 99.4 ps there, a miss (the wire is unchanged)
+   * - flat setup, SS, shift
+     - -4,148.4 ps on ``scan_en`` (the session's weakness)
+     - the same
+
+The shift-mode setup session and the clock slew at TT stop ``make
+reports``, which is why it ran with ``-k``.

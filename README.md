@@ -48,8 +48,8 @@ databases.
 | hold, tile | met at FF | sign-off hold +4.4 ps | tile routing |
 | lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup +9.7 ps at SS, flat the same | top routing |
 | hold, top | met at FF | sign-off +4.4 ps; flat +4.4 ps func and shift, tile to top +18.1 ps | top routing |
-| lane clock insertion | 590 ps, tiles included | tile 208.9 ps; flat at SS 561.0 ps | tile routing, top routing |
-| skew | 100 ps | tile 19.7 ps; flat at SS 88.9 ps over both levels; tile pins spread 19.9 ps | tile routing, top routing |
+| lane clock insertion | 590 ps, tiles included | tile 208.9 ps; flat at SS 549.5 ps | tile routing, top routing |
+| skew | 100 ps | tile 19.7 ps; flat at SS 77.5 ps over both levels; tile pins spread 19.9 ps | tile routing, top routing |
 | port registers against their level's mean | 50 ps | tile 10.5 ps; top 46.4 ps at SS, 42.6 at TT, 40.0 at FF (`filled_alpha_reg`) | tile routing, top routing |
 | clock slew at TT | 60 ps | tile 37.5 ps; top passes in sign-off at the flops, flat 99.4 ps at one split buffer's input, a miss | tile routing, top routing |
 | static IR drop in a tile | 0.5 % | 0.092 % at the workload's 27.8 mW (sign-off) | tile routing |
