@@ -91,6 +91,11 @@ databases.
   second slew repair).
 * Top mutants: the five survivors show at no output within the
   specification (verification plan, Mutants).
+* `flow/grt.tcl` serves both levels, so any change to it runs the tile's
+  grt stage again, and a slew count with no repair behind it, placed
+  between the tile's setup and hold repairs, changed the tile's database
+  (top routing record). A top-only order of repairs needs a script of its
+  own so that the signed-off tile is not routed again.
 * The project's own flat checks on the final top: the clock slew at TT
   reads 99.4 ps at the input of one split buffer on the west input gate's
   leaf (sign-off, which reads the flops' clock pins, passes). The flat shift-mode setup session reports `scan_en`
