@@ -298,6 +298,7 @@ foreach port {lane_clk fabric_clk} {
   lappend queue [sta::get_port_pin [get_ports $port]]
 }
 set tree_pins 0
+set slow_clock_pins {}
 while {[llength $queue] > 0} {
   set queue [lassign $queue driver]
   set connected [$driver connected_pin_iterator]
@@ -308,6 +309,9 @@ while {[llength $queue] > 0} {
     }
     incr tree_pins
     set value [get_property $pin slew_max]
+    if {$value > $slew_limit} {
+      lappend slow_clock_pins [list [get_full_name $pin] $value]
+    }
     if {$value > $slew} {
       set slew $value
       set slew_pin [get_full_name $pin]
@@ -358,7 +362,14 @@ if {$corner eq $slow_corner} {
   judge [expr {$skew <= $skew_limit}] [format "lane_clk skew %.1f ps (%.0f at most)" $skew $skew_limit]
 }
 if {$corner eq "TT"} {
-  judge [expr {$slew <= $slew_limit}] [format "clock slew %.1f ps at %s (%.0f at most)" $slew $slew_pin $slew_limit]
+  judge [expr {$slew <= $slew_limit}] [format "clock slew %.1f ps at %s (%.0f at most), %d clock pins over" \
+                                         $slew $slew_pin $slew_limit [llength $slow_clock_pins]]
+  foreach entry [lrange [lsort -real -decreasing -index 1 $slow_clock_pins] 0 19] {
+    lappend summary [format "  %s %.1f ps" {*}$entry]
+  }
+  if {[llength $slow_clock_pins] > 20} {
+    lappend summary "  and [expr {[llength $slow_clock_pins] - 20}] more"
+  }
 }
 judge [expr {[llength $misses] == 0}] [format "port registers within %.0f ps of their level's mean: %d outside" \
                                          $port_register_limit [llength $misses]]

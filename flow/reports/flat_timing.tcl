@@ -59,6 +59,37 @@ if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] registers without a clock arrival in the $mode mode"
 }
 
+# SLEW
+# Every leaf pin of both levels against its Liberty limit (the kit's 320 ps)
+# or a tighter one from the constraints. Sign-off reads each tile through its
+# Liberty view, which gives the tile's input pins no limit, so a slow tile
+# input shows only here, at the cells behind the pin.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set slow_pins {}
+set unread {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    lappend slow_pins [list $pin $slew $limit]
+  } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+    lappend unread $line
+  }
+}
+if {[llength $unread] > 0} {
+  puts "[join $unread "\n"]"
+  fail "max slew report: [llength $unread] lines not read"
+}
+puts "\npins over their slew limit at $corner: [llength $slow_pins]"
+foreach entry [lrange [lsort -real -decreasing -index 1 $slow_pins] 0 19] {
+  puts [format "  %-60s %7.1f ps (limit %.1f)" {*}$entry]
+}
+if {[llength $slow_pins] > 0} {
+  set worst [lindex [lsort -real -decreasing -index 1 $slow_pins] 0]
+  fail [format "max slew at %s: %d pins over their limit, worst %s %.1f ps (limit %.1f)" \
+          $corner [llength $slow_pins] {*}$worst]
+}
+
 # PATHS ACROSS TILE BOUNDARIES
 # Tile-to-tile paths leave one tile and enter another through the top's
 # wiring, top-to-tile paths enter a tile from a top register or port, and

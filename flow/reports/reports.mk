@@ -26,11 +26,11 @@ REPORT_TIMING_SESSIONS := SS-func SS-shift FF-func FF-shift
 REPORT_LATENCY_CORNERS := SS TT FF
 
 .PHONY: reports report-timing report-latency report-layout report-views
-.PHONY: reports-fault report-timing-fault report-annotation-fault report-latency-fault report-layout-fault
+.PHONY: reports-fault report-timing-fault report-slew-fault report-annotation-fault report-latency-fault report-layout-fault
 .PHONY: $(addprefix report-timing-,$(REPORT_TIMING_SESSIONS)) $(addprefix report-latency-,$(REPORT_LATENCY_CORNERS))
 
 reports: report-timing report-latency report-layout
-reports-fault: report-timing-fault report-annotation-fault report-latency-fault report-layout-fault
+reports-fault: report-timing-fault report-slew-fault report-annotation-fault report-latency-fault report-layout-fault
 
 # FLAT TIMING
 # Setup at SS and hold at FF, in the functional and the shift mode.
@@ -42,7 +42,7 @@ $(addprefix report-timing-,$(REPORT_TIMING_SESSIONS)): report-timing-%:
 	  $(call report_inputs,$(call report_corner,$*)) \
 	  $(REPORT_STA) flow/reports/flat_timing.tcl >$(REPORTS)/timing/$*.log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|PASS|Error|worst (setup|hold)|crossing|tile-to|top-to)' $(REPORTS)/timing/$*.log || tail -n 20 $(REPORTS)/timing/$*.log; \
+	grep -E '^(FAIL|PASS|Error|worst (setup|hold)|pins over|crossing|tile-to|top-to)' $(REPORTS)/timing/$*.log || tail -n 20 $(REPORTS)/timing/$*.log; \
 	exit $$status
 
 # CLOCK LATENCY
@@ -110,6 +110,27 @@ report-timing-fault:
 	  exit 1; \
 	}
 	@echo "report-timing-fault: the check failed as expected"
+
+# A slew limit of 100 ps on every pin must fail the slew check, with the
+# tiles' own cells among the pins over it.
+report-slew-fault:
+	@mkdir -p $(REPORT_FAULTS)
+	@if env CORNER=SS SIGNOFF_MODE=func LANE_SDC=$(REPORT_LANE_SDC) EXTRA_SDC=tests/faults/slew_limit_100ps.sdc \
+	    $(call report_inputs,SS) \
+	    $(REPORT_STA) flow/reports/flat_timing.tcl >$(REPORT_FAULTS)/slew.log 2>&1; then \
+	  echo "report-slew-fault: the check passed a 100 ps slew limit"; \
+	  exit 1; \
+	fi
+	@grep -E '^FAIL max slew at SS: [0-9]+ pins over their limit' $(REPORT_FAULTS)/slew.log || { \
+	  tail -n 20 $(REPORT_FAULTS)/slew.log; \
+	  echo "report-slew-fault: no FAIL line for the slew"; \
+	  exit 1; \
+	}
+	@grep -qE '^  gen_tile\[[0-9]+\]\.u_tile/' $(REPORT_FAULTS)/slew.log || { \
+	  echo "report-slew-fault: no tile pin among the slowest"; \
+	  exit 1; \
+	}
+	@echo "report-slew-fault: the check failed as expected"
 
 # A top SPEF without the parasitics of one loaded net must fail the
 # annotation check: only drivers with no load at all may go unannotated.
