@@ -31,7 +31,7 @@ GDS_tile :=
 GDS_lane := build/mlse_tile/final.gds
 
 .PHONY: all tile lane kit clean-tile clean-lane tile-views
-.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts grt route eco finish,$(level)-$(stage)))
+.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts grt route eco finish,$(level)-$(stage))) lane-drv
 
 all: lane
 
@@ -96,12 +96,24 @@ tile-route lane-route: %-route: %-grt
 	  flow/route.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
 	  $(OPENROAD_$*) flow/route.tcl
 
+# SLEW REPAIR ON THE ROUTED TOP
+# Relays on the spine nets whose routed loads read slow at SS, then a route
+# of only the nets that they cut.
+lane-drv: lane-route
+	@$(STAGE) mlse_lane drv build/mlse_lane/6_drv.odb \
+	  flow/drv_eco.tcl flow/extract.tcl flow/corners.tcl $(STAGE_CONFIG_lane) $(SDC_lane) build/mlse_lane/6_route.odb $(VIEWS_lane) -- \
+	  $(OPENROAD_lane) flow/drv_eco.tcl
+
 # ROUTING REPAIR
 # Counts the router's last violations and places the fill on the routed
-# database.
+# database (the tile's from its route, the top's from its slew repair).
+ECO_INPUT_tile := build/mlse_tile/6_route.odb
+ECO_INPUT_lane := build/mlse_lane/6_drv.odb
+lane-eco: lane-drv
+
 tile-eco lane-eco: %-eco: %-route
 	@$(STAGE) $(LEVEL_$*) eco build/$(LEVEL_$*)/6_eco.odb \
-	  flow/eco.tcl flow/vt_swap.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/6_route.odb $(VIEWS_$*) -- \
+	  flow/eco.tcl flow/vt_swap.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) $(ECO_INPUT_$*) $(VIEWS_$*) -- \
 	  $(OPENROAD_$*) flow/eco.tcl
 
 # FINISH

@@ -252,3 +252,39 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 0 (routing and ``drc`` pass); port registers 46.4 ps at SS; ``SIGNOFF OPEN`` on electrical, mutants
      - die 534.5 x 277.3 µm
      - top routing
+   * - top trial: drv stage, 36 slew relays, one far split moved, wires of the cut nets removed, 12 router iterations
+     - GDS (finish)
+     - +8.1 (finish, 44 cells to SLVT)
+     - 0
+     - +13.1 ps at FF (finish)
+     - 0
+     - 2 router markers (M3 spacing at tile 12's edge); port registers 31.6 ps at SS (own)
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top trial: the same with nine weak drivers upsized, both far splits moved, 20 router iterations
+     - detailed route, stopped on ``DRT-1231`` in its 2nd iteration
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top: the same with every net's wires removed before the router (committed drv stage)
+     - GDS, whole ``signoff run``
+     - +9.0 (finish, 47 cells to SLVT)
+     - 0
+     - +12.8 ps at FF (finish)
+     - 0
+     - 2 router markers (M3 spacing at tile 15's edge), pending under ``routing``
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top trial: the same with M3 blockage strips along the tile edges at the spine
+     - detailed route, stopped at its 10th iteration
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 13 router markers (M3 spacing) from the 6th iteration
+     - die 534.5 x 277.3 µm
+     - top routing

@@ -697,3 +697,119 @@ target failed as expected), ``make check-floorplan``,
 
 The shift-mode setup session and the clock slew at TT stop ``make
 reports``, which is why it ran with ``-k``.
+
+Slew on the routed top, the tiles' inputs included
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads each tile through its Liberty view, whose input pins carry
+no slew limit, so its ``electrical`` check saw 3 pins over 320 ps at SS on
+the routed top. The project's flat timing (``flow/reports/flat_timing.tcl``)
+now also checks every leaf pin of both levels against its Liberty limit.
+On the databases of the whole run above (commit ``d3788af``), ``make
+report-timing-SS-func`` failed it:
+
+.. code-block:: text
+
+   pins over their slew limit at SS: 24
+     gen_tile[11].u_tile/hold2772/A                                 448.2 ps (limit 320.0)
+     gen_tile[4].u_tile/hold2454/A                                  445.2 ps (limit 320.0)
+     gen_tile[11].u_tile/hold2770/A                                 420.4 ps (limit 320.0)
+     ...
+     wire2005/A                                                     367.6 ps (limit 320.0)
+   FAIL max slew at SS: 24 pins over their limit, worst gen_tile[11].u_tile/hold2772/A 448.2 ps
+
+(the log's lines printed the limit and slew in swapped columns then; the
+format was corrected before any later run). The 20 printed are 18 hold
+buffers behind tiles' ``x_in`` pins and two spine repeaters. On the routed extraction 37 nets
+had a load over 280 ps at SS, each a spine net that the router took round
+on M2: ``net1939`` runs 89 µm from its repeater to tile 4's ``x_in[9]``
+with 6.1 kΩ and 69 fF extracted (444 ps at the pin), and eight nets to
+tiles 14 and 15 are driven by ``INVx1``. The new fault target ``make
+report-slew-fault`` (a 100 ps limit from ``tests/faults/slew_limit_100ps.sdc``)
+fails as expected, with tile cells among the slowest pins.
+
+The repair is a new stage between route and eco, ``drv``
+(``flow/drv_eco.tcl``), on the routed top: parasitics from a session of
+their own (``flow/extract.tcl``), then one ``BUFx12f`` relay halfway from
+the driver to the farthest load over 280 ps, driving every load nearer to
+it than to the driver; nets whose halfway points all lie on a tile are
+left (``ahb_hready``, 304.0 ps). Every other cell is locked while the new
+and changed cells are legalised, and their nets get new global routes
+(``global_route -start_incremental`` / ``-end_incremental``).
+
+* First trial: 36 relays, and the west input gate's far split buffer
+  (``..._split11354``, 112 µm from its driver) moved 70 % of the way to its
+  four registers as a ``BUFx8`` SLVT; the wires of the 74 cut nets were
+  removed and the router run for 12 iterations. It handled every net
+  (88,611 vertical wires in track assignment, the route stage 88,342) and
+  kept two M3 spacing markers between ``drv_relay_net_7744`` and tile 12's
+  edge from the 4th iteration to the 12th. On that layout: finish setup
+  +8.1 ps after 44 Vt swaps, hold +13.1 ps, no cell pin over 320 ps in the
+  finish stage's report; port registers at most 31.6 ps from their mean at
+  SS and 30.5 ps at TT (own latency report on the finish views, 45.6 ps
+  before). The own clock slew at TT read 93.0 ps at the other far split
+  (``..._split11352``, 120 µm from its driver), and listing every clock
+  pin over 60 ps, which the report now does, gave 24 (below).
+* Second trial: the nine ``INVx1`` drivers of slow nets upsized to
+  ``INVx3``, both far splits moved 65 % of the way as ``BUFx8`` SLVT, up to
+  20 router iterations. The router stopped in its 2nd iteration on
+  ``[ERROR DRT-1231] Pin u_fabric.snap_tap\[33\]_reg/SI does not have
+  access point``, a register with no new or changed cell within 5 µm.
+* Third trial: the same edits, with every net's wires removed before the
+  router, so that it routes every net from its global route as the route
+  stage does. Its violations fell as the route stage's had (11,684, 2,318,
+  1,498, 67, 9, 5, 5, 2 against 11,466, 2,108, 1,500, 35, 6, 6, 0), but two
+  M3 spacing markers stayed from the 7th iteration to the 20th, again
+  against a south tile's edge at y = 127.8 µm: ``_00789_`` (tile 15, at
+  x = 21.6 and 27.2 µm), a net from the west strip along the spine's lower
+  edge to the upsized ``_10429_``. The tile's abstract obstructs M1 to M5 up
+  to its edge, and each marker is an M3 line end 13 nm from it.
+* Fourth trial: the same, with a strip of M3 blockage one track (36 nm)
+  wide along each tile edge that faces the spine during the route. The
+  router was left with 13 M3 spacing markers from its 6th iteration to its
+  10th and was stopped there.
+
+The committed stage is the third trial's. Its route reaches GDS with the
+two markers at tile 15, which ``signoff/pending`` lists under
+``routing``. Eco stage: 47 cells to SLVT (setup -22.2 to +9.0 ps on the
+stage's extraction), finish setup +9.0 ps, hold +12.8 ps, no cell pin over
+320 ps. The ``RESULT`` section at the end of the drv stage's log does not
+count: the extraction there does not replace the parasitics read at the
+start, so its slacks and slews are those of the layout before the stage
+(-18.8 ps, 106.3 ps at the moved split's input). It is to be mended with
+the stage's next change; the figures below come from the finish stage,
+sign-off and the project's own checks.
+
+Sign-off of the drv stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The electrical row was taken out of ``signoff/pending`` and a routing row
+put in for the two markers. Whole run (``-j 8 --record``, alone):
+
+.. code-block:: text
+
+   PASS  electrical  13 of 13 items passed
+           slew/func/SS pass 0 pins over; worst wire3274/A 0.304 ns (at most 0.32)
+           slew/func/TT pass 0 pins over; worst wire3274/A 0.2853 ns (at most 0.32)
+           slew/func/FF pass 0 pins over; worst wire3274/A 0.2762 ns (at most 0.32)
+   PASS  slack       30 of 30 items passed
+           setup/func/SS pass 0.008972 ns, u_lms.gen_group[0].tap_q[19]_reg/QN to u_lms.r2_tap_step[58]_reg/D
+           hold/func/FF pass 0.004138 ns, adc_valid to u_input.gen_tile_valid[0].valid_copy_reg/D
+   PASS  clocks      16 of 16 items passed
+           port_skew/func/SS/lane_clk pass 0.028675 ns (at most 0.05), u_input.gen_tile_valid[2].valid_copy_reg/CLK at 0.4651, mean 0.4938
+           slew/func/TT pass 56.563 ps (at most 60), tile_window[900]_reg/CLK; 0 of 1730 pins over
+           port_skew/func/TT/lane_clk pass 0.02313 ns (at most 0.05)
+           port_skew/func/FF/lane_clk pass 0.021212 ns (at most 0.05)
+   OPEN  routing     5 of 6 items passed
+           fail rules/Metal_Spacing/M3: 2 ..., _00789_ and inst:gen_tile[15].u_tile at 21.573 127.806 um, _00789_ and inst:gen_tile[15].u_tile at 27.225 127.806 um
+   PASS  lvs         7 of 7 items passed
+   PASS  drc         3 of 3 items passed
+   PASS  ir          2 of 2 items passed
+   OPEN  mutants     1 of 2 items passed
+   figures: ... wire_length_um=4.9354e+05 power_mw=464.74 setup_slack_ns=0.008972 hold_slack_ns=0.004138 ...
+   SIGNOFF OPEN mlse_lane (not signed off): 27 passed; open: mutants, routing
+
+The deck passes on the windows that the command draws: the markers are
+against the tile's abstract, whose obstruction reaches the tile's edge on
+M1 to M5. The port registers' largest offset went from 46.4 to 28.7 ps at
+SS. The record holds this run's figures.

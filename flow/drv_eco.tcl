@@ -1,0 +1,422 @@
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL)_floorplan.tcl
+source flow/corners.tcl
+
+# SLEW REPAIR ON THE ROUTED TOP
+# The grt stage repairs slew on its own estimate before the timing repairs
+# and never after them. On the fifth top run's routed layout three pins read
+# over the kit's 320 ps at SS, and 27 when the tiles' input pins count, whose
+# views carry no limit: 37 nets had a load over 280 ps, each a spine net that
+# the router took round on M2 (net1939: 89 um from its driver to tile 4,
+# 6.1 kOhm and 69 fF extracted, 444 ps at the pin). Each such net gets one
+# relay halfway from its driver to its farthest slow load, which drives every
+# load nearer to it than to the driver, and a weak driver of such a net is
+# upsized. The west input gate's two far clock groups get their buffers
+# moved (below). Only the relays and the changed cells are placed; every
+# other cell stays where it is, and only their nets are routed globally
+# again. The router then routes every net from its global route (ROUTES).
+set drv_slew_target 280.0        ;# ps at SS: 12.5 % under the limit, for the new routes
+set drv_buffer BUFx12f_ASAP7_75t_L
+set drv_min_distance 20.0        ;# um: a nearer load is the driver's to mend, not a relay's
+set drv_clock_slew_target 50.0   ;# ps at SS on clock nets, listed against the project's 60 ps at TT
+
+exec env EXTRACT_DB=build/$design/6_route.odb EXTRACT_SPEF=build/$design/6_route.spef \
+  openroad -exit -no_init -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
+
+read_db build/$design/6_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner build/$design/6_route.spef
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
+
+# SLOW LOADS
+# Every load pin, the tiles' included, over the target at SS, by net.
+set slow {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $drv_slew_target} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "SIGNAL"} {
+    error "slow load [get_full_name $pin] on [$db_net getName] of type [$db_net getSigType]"
+  }
+  dict set slow [$db_net getName] net $net
+  dict set slow [$db_net getName] loads [get_full_name $pin] $slew
+}
+puts "nets with a load over $drv_slew_target ps at SS: [dict size $slow]"
+
+# Clock nets: every load over the clock target at SS, where these nets' wire
+# delay makes the slew nearly the same as at TT (99.4 at TT against 104.2 at
+# SS at the west input gate's far split). The two far splits of that gate
+# are moved (below); the other clock nets are listed.
+set split_moves {
+  clknet_3_6_0_u_input_u_west_gate_gated_clk_split11352
+  clknet_3_7_0_u_input_u_west_gate_gated_clk_split11354
+}
+set split_input_nets {}
+foreach name $split_moves {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock buffer $name not found"
+  }
+  lappend split_input_nets [[[$inst findITerm A] getNet] getName]
+}
+set slow_clock {}
+foreach net [get_nets -hierarchical *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "CLOCK" || [$db_net getName] in $split_input_nets} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $drv_clock_slew_target} {
+      dict set slow_clock [$db_net getName] net $net
+      dict set slow_clock [$db_net getName] loads [get_full_name $pin] $slew
+    }
+  }
+}
+puts "clock nets with a load over $drv_clock_slew_target ps at SS: [dict size $slow_clock]"
+
+proc location {object} {
+  global dbu
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  }
+  lassign [$object getAvgXY] ok x y
+  if {!$ok} {
+    error "no location for [[$object getInst] getName]/[[$object getMTerm] getName]"
+  }
+  return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# EDITS
+# Cells that are resized or moved (the weak drivers and the clock buffer
+# below) are legalised with the relays; their nets lose their wires.
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set cut_nets {}
+set changed {}
+
+# WEAK DRIVERS
+# A slow net driven by a one- or two-finger inverter or buffer gets the
+# three- or four-finger cell of the same flavour first: in the first trial of
+# this stage the relays left eight INVx1 outputs near the west tiles at 292
+# to 299 ps, since each still drove 37 um of wire and a tile pin.
+set upsized 0
+dict for {name entry} $slow {
+  foreach pin [get_pins -of_objects [dict get $entry net]] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(INV|BUF)x[12]_ASAP7_75t_(L|SL|R)$} $master -> kind flavour]} {
+      set stronger [expr {$kind eq "INV" ? "INVx3" : "BUFx4"}]_ASAP7_75t_$flavour
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      lappend changed $inst
+      puts "net $name: driver [$inst getName] $master -> $stronger"
+      incr upsized
+    }
+  }
+}
+puts "drivers upsized: $upsized"
+
+# RELAYS
+# The relay stands halfway along the path from the driver to the farthest
+# slow load: the straight line's middle, or, where that falls on a tile, the
+# middle of either right-angled path (the west strip's clock leaves lie round
+# a tile's corner from their drivers in the spine). Where all three fall on a
+# tile, the net keeps its wires and is named in the log.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                           [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  }
+}
+proc on_macro {point} {
+  global macro_boxes
+  lassign $point x y
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc halfway_points {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  set points [list [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]]
+  if {$half <= abs($dx)} {
+    lappend points [list [expr {$x0 + $sx * $half}] $y0]
+  } else {
+    lappend points [list $x1 [expr {$y0 + $sy * ($half - abs($dx))}]]
+  }
+  if {$half <= abs($dy)} {
+    lappend points [list $x0 [expr {$y0 + $sy * $half}]]
+  } else {
+    lappend points [list [expr {$x0 + $sx * ($half - abs($dy))}] $y1]
+  }
+  return $points
+}
+
+proc add_relay {name entry cell} {
+  global drv_min_distance cut_nets
+  set net [dict get $entry net]
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+      set from [location [sta::sta_to_db_pin $pin]]
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {$driver eq ""} {
+    set driver [get_ports -of_objects $net]
+    if {[llength $driver] != 1} {
+      error "net $name has no driver"
+    }
+    set from [location [sta::sta_to_db_port $driver]]
+  }
+  set far ""
+  set far_distance 0.0
+  dict for {load slew} [dict get $entry loads] {
+    set d [distance $from [location [sta::sta_to_db_pin [get_pins $load]]]]
+    if {$d > $far_distance} {
+      set far $load
+      set far_distance $d
+    }
+  }
+  if {$far_distance < $drv_min_distance} {
+    puts [format "net %s: slowest loads within %.1f um of %s, no relay" $name $far_distance [get_full_name $driver]]
+    return 0
+  }
+  set to [location [sta::sta_to_db_pin [get_pins $far]]]
+  set at ""
+  foreach point [halfway_points $from $to] {
+    if {![on_macro $point]} {
+      set at $point
+      break
+    }
+  }
+  if {$at eq ""} {
+    puts [format "net %s: every halfway point to %s lies on a tile, no relay" $name $far]
+    return 0
+  }
+  set moved {}
+  foreach pin $loads {
+    set l [location [sta::sta_to_db_pin $pin]]
+    if {[distance $l $at] < [distance $l $from]} {
+      lappend moved $pin
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $moved -location $at \
+    -buffer_name drv_relay_ -net_name drv_relay_net_]
+  set slews {}
+  dict for {load slew} [dict get $entry loads] {
+    lappend slews [format "%s %.1f" $load $slew]
+  }
+  puts [format "net %s: relay %s %s at (%.1f, %.1f), %.1f um from %s, drives %d of %d loads; slow: %s" \
+          $name [get_full_name $buffer] $cell {*}$at [distance $from $at] [get_full_name $driver] [llength $moved] \
+          [llength $loads] [join $slews ", "]]
+  dict set cut_nets $name 1
+  return 1
+}
+
+set relay 0
+dict for {name entry} $slow {
+  incr relay [add_relay $name $entry $drv_buffer]
+}
+puts "relays on signal nets: $relay"
+# The clock nets are only listed: a relay on a trunk or quarter branch would
+# move the tiles' clock pins that the tree balances, and one on a leaf net
+# the registers behind it, which this stage does not time.
+dict for {name entry} $slow_clock {
+  set slews {}
+  dict for {load slew} [dict get $entry loads] {
+    lappend slews [format "%s %.1f" $load $slew]
+  }
+  puts "clock net $name, left to the clock stage: [join $slews {, }]"
+}
+
+# THE WEST INPUT GATE'S FAR LEAF GROUPS
+# The clock stage split the gate's two long leaves and put each far group's
+# buffer at its group's middle, 112 and 120 um from the BUFx12 that drives
+# it, with no repeater between: on the fifth run's routed layout the first
+# one's input read 104 ps of slew at SS and 99.4 ps at TT (the project's
+# limit for clock pins is 60 ps), and its four port registers arrived
+# 46.4 ps after the port registers' mean at SS (limit 50). In the first
+# trial of this stage that buffer, moved 70 % of the way from its driver to
+# its registers as a BUFx8 SLVT, read 60.6 ps at its input and 43.4 ps at
+# its registers at TT, and its registers came 10 to 15 ps earlier; the
+# second one read 93.0 ps at its input. Both now move 65 % of the way, where
+# the input and output wires share the slew about equally.
+foreach name $split_moves {
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set from ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set from [location $iterm]
+    }
+  }
+  set sinks {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [location $iterm] sx sy
+    set x [expr {$x + $sx / [llength $sinks]}]
+    set y [expr {$y + $sy / [llength $sinks]}]
+  }
+  set at [list [expr {[lindex $from 0] + 0.65 * ($x - [lindex $from 0])}] \
+            [expr {[lindex $from 1] + 0.65 * ($y - [lindex $from 1])}]]
+  $inst swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  $inst setLocation [expr {round([lindex $at 0] * $dbu)}] [expr {round([lindex $at 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend changed $inst
+  dict set cut_nets [$input_net getName] 1
+  dict set cut_nets [$output_net getName] 1
+  puts [format "clock buffer %s: BUFx8_ASAP7_75t_SL, moved to (%.1f, %.1f), %.1f um from its driver, %d registers at (%.1f, %.1f)" \
+          $name {*}$at [distance $from $at] [llength $sinks] $x $y]
+}
+
+# PLACEMENT OF THE RELAYS
+# Every other placed cell is locked while the relays and the clock buffer
+# are legalised.
+set locked {}
+set new {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [concat $new $changed] {
+  lassign [$inst getLocation] x y
+  puts [format "%s placed at (%.1f, %.1f)" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set cut_nets [$net getName] 1
+    }
+  }
+}
+
+# ROUTES
+# Only the nets that the edits cut or moved get new global routes, but every
+# net loses its wires and is routed again from its global route. With the
+# old wires kept, the router took up every net anyway (first trial: 88,611
+# vertical wires in track assignment against the route stage's 88,342), and
+# the second trial stopped in its third iteration on DRT-1231 at the scan
+# input of a register that no edit had moved or touched
+# (u_fabric.snap_tap[33]_reg/SI).
+puts "nets with new global routes: [dict size $cut_nets]"
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "nets whose wires were removed: $unwired"
+global_connect
+global_route -end_incremental -congestion_report_file build/$design/logs/drv_congestion.rpt
+# The first trial of this stage kept two M3 spacing markers against tile
+# 12's edge from the 4th to the 12th iteration, whose later iterations took
+# under 40 s each, so this route may go on to the 20th (the route stage
+# reached none by the 12th).
+detailed_route -output_drc build/$design/logs/drv_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 20
+check_antennas -report_file build/$design/logs/drv_antennas.rpt
+write_db build/$design/6_drv.odb
+
+# RESULT
+# Extracted after the database is written, since extraction drops the
+# router's patches. The tiles' pins are held to the kit's limit here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $rcx_rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
+set_max_transition 320 [current_design]
+report_check_types -max_slew -violators
+set_max_transition $drv_slew_target [current_design]
+report_check_types -max_slew -violators
+set worst_clock 0.0
+set worst_clock_pin ""
+set slow_clock_pins 0
+foreach net [get_nets -hierarchical *] {
+  if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $drv_clock_slew_target} {
+      incr slow_clock_pins
+    }
+    if {$slew > $worst_clock} {
+      set worst_clock $slew
+      set worst_clock_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "clock loads over %.0f ps at SS: %d; slowest %s %.1f ps" $drv_clock_slew_target $slow_clock_pins $worst_clock_pin $worst_clock]
