@@ -813,3 +813,54 @@ The deck passes on the windows that the command draws: the markers are
 against the tile's abstract, whose obstruction reaches the tile's edge on
 M1 to M5. The port registers' largest offset went from 46.4 to 28.7 ps at
 SS. The record holds this run's figures.
+
+Own checks after the drv stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the databases of the run above, after it ended: ``make scan-flush
+SCAN_LANE_REQUIRED=1`` (tile 1 of 1, top 17 of 17 chains) and
+``scan-flush-fault`` (chain 5 broken, fails alone as expected), ``make -k
+-j 3 reports``, ``make -k -j 3 reports-fault``, ``make -k check-floorplan
+check-floorplan-fault xcheck xcheck-fault``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth run, west input gate in SLVT
+     - through the drv stage
+   * - flat setup, SS, func
+     - +9.7 ps
+     - +9.0 ps
+   * - flat hold, FF, func and shift
+     - +4.4 ps; tile to top +18.1 ps
+     - +4.4 ps; tile to top +18.9 ps
+   * - flat slew against each pin's limit, tiles' cells included
+     - 24 pins over at SS (448.2 ps), checked once on these views
+     - none over at SS or FF
+   * - insertion at SS, tiles included
+     - 549.5 ps
+     - 531.9 ps (590 at most)
+   * - skew at SS over both levels
+     - 77.5 ps
+     - 59.8 ps (100 at most)
+   * - port registers against the mean
+     - 45.6 ps at SS, 42.2 ps at TT
+     - 30.3 ps at SS, 23.7 ps at TT, 39.8 ps at FF (50 at most)
+   * - clock slew at TT
+     - 99.4 ps at the far split's input, a miss (only the worst pin listed)
+     - 84.8 ps at ``clkbuf_0_fabric_clk/A``, 23 pins over 60 ps, a miss
+   * - flat setup, SS, shift
+     - -4,148.4 ps on ``scan_en`` (the session's weakness)
+     - -4,140.7 ps, the same path
+
+The report lists the 20 slowest of the 23 clock pins over 60 ps at TT:
+the fabric clock's root buffer and the delay buffer behind it (84.8,
+83.8 ps); the first clock buffer of eight tiles (80.2 ps in tile 14 and
+79.3 ps in tile 1, the two ends of the trunk's first quarter branch, then
+65 to 70 ps); nine of the top flop tree's leaf buffers in the west strip
+(61.8 to 67.4 ps), which hang on two branches of 45 to 80 µm from a
+``BUFx12`` each; and a clock gate's delay buffer (61.6 ps). The other
+three read between 60 and 61.6 ps. Sign-off reads the flops' clock pins
+(56.6 ps at most) and passes. The fix belongs in the clock stage: relays on those branches and
+the tree balanced again.

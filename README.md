@@ -17,16 +17,18 @@ runs in both modes at every corner.
 * Tile: `SIGNOFF PASS`, among them routing, LVS, DRC, setup (+11.7 ps)
   and hold (+4.4 ps), clocks, electrical (worst slew 273.5 ps at SS
   against 320), IR drop, gate-level simulation and the outline goal.
-* Top: its fifth run passes routing and DRC (no router violation, no deck
-  marker), LVS, hold, static drop, levels, gate-level simulation and
-  power, and missed setup by 18.8 ps. With 43 cells moved to SLVT on the
-  routed layout, setup passes (+9.7 ps) in both modes at every corner,
-  and with the west input gate in SLVT the port registers come within
-  46.4 ps of their mean at SS (limit 50). The whole run on the committed
-  flow's layout reads `SIGNOFF OPEN`: 27 checks pass, clocks, routing and
-  DRC among them (the deck on the 303 windows that the command draws).
-  Open, each a row of `signoff/pending`: 3 pins over the 320 ps slew limit
-  at SS on spine nets (`electrical`), and mutants (25 of 30).
+* Top: its fifth run, with Vt swaps on the routed layout, met timing and
+  clocks and routed clean, but 3 pins read over the 320 ps slew limit at
+  SS, and the project's flat check found 24 when the tiles' input cells
+  count (448.2 ps behind tile 11's `x_in` pins), which sign-off does not
+  see through the tiles' Liberty views. A new stage on the routed top,
+  `drv`, puts 36 relays on the slow spine nets, upsizes nine weak drivers,
+  moves the west input gate's two far clock split buffers toward their
+  registers and routes the top again. The whole run on this commit's flow
+  reads `SIGNOFF OPEN`: 27 checks pass, electrical, slack, clocks,
+  LVS and DRC among them. Open, each a row of `signoff/pending`: 2 M3 spacing
+  markers that the new route left against tile 15's abstract (`routing`),
+  and mutants (25 of 30).
   The RTL is frozen and the outline fixed (534.492 x 277.290 µm).
 
 ![Routed mlse_lane, M2 to M7: sixteen tiles in two rows around the spine](runs/mlse_lane_final.png)
@@ -36,8 +38,9 @@ runs in both modes at every corner.
 Figures come from the runs recorded in `runs/` on the commit that carries
 this README. "Sign-off" figures are from whole `signoff run`s on the
 routed levels (`signoff/mlse_tile.toml`, `signoff/mlse_lane.toml`): the
-tile's fourth run and the top's fifth run, with and without its Vt
-swaps, and the whole run on this commit's flow (top routing record). Flow figures
+tile's fourth run, and for the top the whole run on this commit's flow,
+its fifth run through the drv stage (top routing record, "Sign-off of the
+drv stage"). Flow figures
 are the flow's own, at SS with 5 % derates and uncertainty, in the
 functional mode; "flat" figures come from `make own-checks` on the same
 databases.
@@ -46,16 +49,16 @@ databases.
 | --- | --- | --- | --- |
 | lane clock, tile | 1.0 GHz at SS | sign-off setup +11.7 ps, all modes and corners | tile routing |
 | hold, tile | met at FF | sign-off hold +4.4 ps | tile routing |
-| lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup +9.7 ps at SS, flat the same | top routing |
-| hold, top | met at FF | sign-off +4.4 ps; flat +4.4 ps func and shift, tile to top +18.1 ps | top routing |
-| lane clock insertion | 590 ps, tiles included | tile 208.9 ps; flat at SS 549.5 ps | tile routing, top routing |
-| skew | 100 ps | tile 19.7 ps; flat at SS 77.5 ps over both levels; tile pins spread 19.9 ps | tile routing, top routing |
-| port registers against their level's mean | 50 ps | tile 10.5 ps; top 46.4 ps at SS, 42.6 at TT, 40.0 at FF (`filled_alpha_reg`) | tile routing, top routing |
-| clock slew at TT | 60 ps | tile 37.5 ps; top passes in sign-off at the flops, flat 99.4 ps at one split buffer's input, a miss | tile routing, top routing |
+| lane and fabric clocks, top | 1.0 GHz, 400 MHz | sign-off setup +9.0 ps at SS, flat the same | top routing |
+| hold, top | met at FF | sign-off +4.1 ps; flat +4.4 ps func and shift, tile to top +18.9 ps | top routing |
+| lane clock insertion | 590 ps, tiles included | tile 208.9 ps; flat at SS 531.9 ps | tile routing, top routing |
+| skew | 100 ps | tile 19.7 ps; flat at SS 59.8 ps over both levels; tile pins spread 20.9 ps | tile routing, top routing |
+| port registers against their level's mean | 50 ps | tile 10.5 ps; top 28.7 ps at SS, 23.1 at TT, 21.2 at FF (sign-off) | tile routing, top routing |
+| clock slew at TT | 60 ps | tile 37.5 ps; top 56.6 ps at the flops in sign-off, flat 84.8 ps with 23 clock pins over, a miss | tile routing, top routing |
 | static IR drop in a tile | 0.5 % | 0.092 % at the workload's 27.8 mW (sign-off) | tile routing |
 | static IR drop at the top | 2.5 % | 1.08 % VDD, 1.48 % VSS from the bump model (sign-off) | top routing |
-| routing and DRC | clean | tile clean; top clean, Vt swaps included | tile routing, top routing |
-| slew | 320 ps at every corner | tile 273.5 ps at SS; top 367.6 ps on 3 pins at SS, a miss | tile routing, top routing |
+| routing and DRC | clean | tile clean; top deck clean, 2 router markers against tile 15's abstract, pending | tile routing, top routing |
+| slew | 320 ps at every corner | tile 273.5 ps at SS; top 304.0 ps at SS in sign-off, flat none over at SS and FF with the tiles' cells | tile routing, top routing |
 | LVS | clean | both levels pass | tile routing, top routing |
 | decisions, taps, α against the model | bit exact | 11 of 11 bench runs pass, RTL and tile netlists | `signoff --only bench`, tile `gatesim` |
 | random valid drop-outs | at least 1 per 100 cycles | 48 drop-outs, longest valid run 58, bit exact | bench `dropout` |
@@ -75,20 +78,36 @@ databases.
 
 ## Open items
 
-* Top port registers: 46.4 ps from their mean at SS passes with 3.6 ps
-  to spare, by a Vt swap of the west input gate on the routed layout. The
-  cause stays: the far group buffer of that gate's split leaf stands
-  112 µm from its driver with no repeater (99.4 ps of clock slew at its
-  input at TT in flat timing). A relay there was tried, and with it the
-  top's global route stopped on `GRT-0116` (top routing record, trials on
-  the last two top items).
-* Top `electrical`: 3 pins over the 320 ps slew limit at SS (worst
-  367.6 ps), 1 at TT and FF. Cause: the grt stage repairs slew before the
-  timing repairs and not after, and its closing estimate lists 16 pins
-  over the limit. A second slew repair needs a route that the flow can
-  converge after it; three trial orders failed (hold -19.7 ps at global
-  route, a 23-minute stall in the setup repair, a 40-minute stall in the
-  second slew repair).
+* Top `routing`: 2 M3 spacing markers between `_00789_` and tile 15's
+  abstract at the spine's lower edge, left by the drv stage's route (top
+  routing record, "Slew on the routed top"). The stage routes every net
+  again: with the old wires kept the router took up every net anyway and
+  once stopped on `DRT-1231` at a pin that no edit had touched, so each
+  change of the stage costs a whole route (about 45 minutes at 12
+  threads). Its first trial left two markers of the same kind at tile 12,
+  and an M3 blockage strip along the tile edges left 13. A route of only
+  the marked net on the routed database, which keeps every other wire, has
+  not been tried.
+* The project's clock slew at TT (60 ps at every clock pin): 23 clock pins read over it in the
+  flat latency report on this commit's layout: 84.8 ps at the fabric
+  clock's root buffer, fed from its port; 80.2 and 79.3 ps at the first
+  clock buffers of tiles 14 and 1, at the ends of the trunk's first
+  quarter branch, and 65 to 70 ps at six more tiles'; up to 67.4 ps at the
+  top flop tree's leaf buffers in the west strip; 61.6 ps at a clock
+  gate's delay buffer. The fifth run's report named only the worst pin
+  (99.4 ps at the west input gate's far split, which the drv stage moved).
+  The branches that the clock stage draws as one long wire (the trunk's
+  quarter branches into the tiles' clock pins, the top flop tree's leaf
+  drivers in the west strip, the fabric clock's root) need relays there,
+  and the tree balanced again; sign-off, which reads the flops' clock
+  pins, passes.
+* The tile's Liberty views carry no slew limit on their input pins, so
+  sign-off's `electrical` check does not see a slow tile input; the
+  project's flat timing checks every pin of both levels and stands in
+  (`make reports`).
+* The drv stage's closing section reads the parasitics that it loaded
+  before its edits, so its slacks and slews are the old layout's; the
+  finish stage, sign-off and the flat checks give the figures.
 * Top mutants: the five survivors show at no output within the
   specification (verification plan, Mutants).
 * `flow/grt.tcl` serves both levels, so any change to it runs the tile's
@@ -96,16 +115,12 @@ databases.
   between the tile's setup and hold repairs, changed the tile's database
   (top routing record). A top-only order of repairs needs a script of its
   own so that the signed-off tile is not routed again.
-* The project's own flat checks on the final top: the clock slew at TT
-  reads 99.4 ps at the input of one split buffer on the west input gate's
-  leaf (sign-off, which reads the flops' clock pins, passes). The flat shift-mode setup session reports `scan_en`
-  against the lane to fabric bound (-4,148.4 ps), a path that the mode
-  does not have (the session leaves `scan_en` free), which is a weakness of
-  that session.
+* The flat shift-mode setup session reports `scan_en` against the lane to
+  fabric bound (-4,148.4 ps), a path that the mode does not have (the
+  session leaves `scan_en` free), which is a weakness of that session.
 * The flow's incremental global routes have no overflow iterations of
-  their own: two trials stopped on `GRT-0116` after repair, and the
-  routed-layout repair of the top is limited to Vt swaps, because an
-  incremental detailed route re-routed every net (top routing record).
+  their own: two trials stopped on `GRT-0116` after repair (top routing
+  record).
 * Run the tile's sign-off to its end before the top's: a top run made
   while the tile's run was rewriting `build/signoff/mlse_tile` counted
   the tiles at 0 mW.
@@ -147,12 +162,16 @@ Build:
     python3 model/make_cases.py   # regenerate tests/cases after a change of the model
 
 Own checks, each with a fault target that must fail: `make scan-flush`
-(scan shift simulation), `make reports` (flat timing, clock latency report
-and layout figures), `make check-floorplan`, `make xcheck` (four-state
+(scan shift simulation), `make reports` (flat timing with every pin's slew,
+clock latency report and layout figures), `make check-floorplan`, `make xcheck` (four-state
 reset simulation), `make check-flow`.
 
 Stages skip themselves when the content of their inputs, and the pinned
-thread count of their level, is unchanged.
+thread count of their level, is unchanged. After routing, the top has a
+stage of its own, `drv` (`flow/drv_eco.tcl`: slew relays, weak drivers
+upsized, the west input gate's far clock splits moved, every net routed
+again, about 45 minutes at 12 threads), before the eco stage (Vt swaps and
+fill) and finish.
 Run a top sign-off alone: beside the flat reports (three sessions of
 several GB each) it was stopped by the kernel's out-of-memory killer on
 this 47 GB machine. `make signoff` runs them one after the other.
