@@ -242,3 +242,18 @@ whole sign-off run that followed (top routing record, "West input gate in
 SLVT") the port registers read 46.4 ps from their mean at SS, 42.6 ps at
 TT and 40.0 ps at FF (limit 50), all at ``filled_alpha_reg``; the margin
 at SS is 3.6 ps.
+
+Top: the west input gate's far splits moved (drv stage)
+-------------------------------------------------------
+
+The drv stage on the routed top (top routing record, "Slew on the routed
+top") moves both far split buffers of the west input gate's leaves
+(``..._split11352`` and ``..._split11354``, 120 and 112 µm from their
+drivers) 65 % of the way toward their registers and makes them ``BUFx8``
+SLVT; the gate stays SLVT. In the whole sign-off run on that layout the
+port registers read 28.7 ps from their mean at SS, 23.1 ps at TT and
+21.2 ps at FF, and sign-off's clock slew at the flops 56.6 ps at TT. The
+project's flat latency report reads 531.9 ps of insertion and 59.8 ps of
+skew at SS; its clock slew at TT misses on 23 other clock pins of the
+trunk's branches, the top flop tree and the fabric clock's root (top
+routing record, "Own checks after the drv stage").
