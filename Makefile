@@ -31,7 +31,7 @@ GDS_tile :=
 GDS_lane := build/mlse_tile/final.gds
 
 .PHONY: all tile lane kit clean-tile clean-lane tile-views
-.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts grt route eco finish,$(level)-$(stage))) lane-drv
+.PHONY: $(foreach level,tile lane,$(foreach stage,synth floorplan pdn place cts grt route eco finish,$(level)-$(stage))) lane-drv lane-reroute
 
 all: lane
 
@@ -104,12 +104,22 @@ lane-drv: lane-route
 	  flow/drv_eco.tcl flow/extract.tcl flow/corners.tcl $(STAGE_CONFIG_lane) $(SDC_lane) build/mlse_lane/6_route.odb $(VIEWS_lane) -- \
 	  $(OPENROAD_lane) flow/drv_eco.tcl
 
-# ROUTING REPAIR
-# Counts the router's last violations and places the fill on the routed
-# database (the tile's from its route, the top's from its slew repair).
+# ROUTING REPAIR ON THE TOP
+# The nets in the slew repair's last router report, and their neighbours,
+# routed again with every other net held.
+lane-reroute: lane-drv
+	@$(STAGE) mlse_lane reroute build/mlse_lane/6_reroute.odb \
+	  flow/reroute.tcl flow/reroute_nets.tcl flow/hold_nets.py $(STAGE_CONFIG_lane) \
+	  build/mlse_lane/6_drv.odb build/mlse_lane/logs/drv_drc.rpt $(VIEWS_lane) -- \
+	  $(OPENROAD_lane) flow/reroute.tcl
+
+# ECO
+# Counts the router's last violations and swaps threshold voltages on the
+# routed database (the tile's from its route, the top's from its routing
+# repair).
 ECO_INPUT_tile := build/mlse_tile/6_route.odb
-ECO_INPUT_lane := build/mlse_lane/6_drv.odb
-lane-eco: lane-drv
+ECO_INPUT_lane := build/mlse_lane/6_reroute.odb
+lane-eco: lane-reroute
 
 tile-eco lane-eco: %-eco: %-route
 	@$(STAGE) $(LEVEL_$*) eco build/$(LEVEL_$*)/6_eco.odb \

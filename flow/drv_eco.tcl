@@ -383,11 +383,16 @@ check_antennas -report_file build/$design/logs/drv_antennas.rpt
 write_db build/$design/6_drv.odb
 
 # RESULT
-# Extracted after the database is written, since extraction drops the
-# router's patches. The tiles' pins are held to the kit's limit here.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $rcx_rules
+# Extracted in a session of its own after the database is written, since
+# extraction drops the router's patches, and read over the SPEF of the routed
+# layout that the stage started from (extract_parasitics leaves parasitics
+# that read_spef has loaded in place). The tiles' pins are held to the kit's
+# limit here.
+exec env EXTRACT_DB=build/$design/6_drv.odb EXTRACT_SPEF=build/$design/6_drv.spef \
+  openroad -exit -no_init -threads 4 flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner build/$design/6_drv.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators

@@ -2,8 +2,9 @@ source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
-# The top's routed database comes through its slew repair (drv stage).
-set source [expr {$design eq "mlse_lane" ? "6_drv" : "6_route"}]
+# The top's routed database comes through its slew repair (drv stage) and
+# its routing repair (reroute stage).
+set source [expr {$design eq "mlse_lane" ? "6_reroute" : "6_route"}]
 read_db build/$design/$source.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -49,11 +50,12 @@ if {$design eq "mlse_lane"} {
 }
 
 # ROUTER VIOLATIONS
-# The router's last report is counted here (the top's from its slew repair,
-# which routes it again). Routing its nets again in this
-# session took the tile from 14 violations to 25 after six iterations of the
-# whole design, so they are left for a repair of their own.
-set file [open build/$design/logs/[expr {$design eq "mlse_lane" ? "drv_drc" : "route_drc"}].rpt]
+# The router's last report is counted here (the top's from the check of its
+# routing repair, whose area holds every marker of its slew repair's route).
+# Routing its nets again in this session took the tile from 14 violations to
+# 25 after six iterations of the whole design, so they are left for a repair
+# of their own.
+set file [open build/$design/logs/[expr {$design eq "mlse_lane" ? "reroute_drc" : "route_drc"}].rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "router violations left: $violations"

@@ -2,7 +2,7 @@ source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
-read_db build/$design/6_drv.odb
+read_db build/$design/6_reroute.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_file
@@ -12,9 +12,9 @@ set block [ord::get_db_block]
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $rcx_rules
-write_spef build/$design/6_drv.spef
+write_spef build/$design/6_reroute.spef
 foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner build/$design/6_drv.spef
+  read_spef -corner $corner build/$design/6_reroute.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
