@@ -288,3 +288,21 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 13 router markers (M3 spacing) from the 6th iteration
      - die 534.5 x 277.3 µm
      - top routing
+   * - top trial: reroute stage, 177 nets within 1.5 µm of the markers routed again with every other net held, M2 strip at the tile edges
+     - GDS, ``signoff run --only routing``
+     - +9.0 (finish, 47 cells to SLVT)
+     - 0
+     - +14.4 ps at FF (eco)
+     - 0
+     - 37 corner-spacing markers (routing fails)
+     - die 534.5 x 277.3 µm
+     - top routing
+   * - top: reroute stage with ``_00789_`` alone (committed)
+     - GDS, whole ``signoff run``
+     - +9.0 (finish, 47 cells to SLVT)
+     - 0
+     - +12.8 ps at FF (finish)
+     - 0
+     - 0 (``signoff run --only routing`` passes)
+     - die 534.5 x 277.3 µm
+     - top routing

@@ -13,7 +13,7 @@ mlse_lane,power_mw,464.739
 mlse_lane,setup_slack_ns,0.008972
 mlse_lane,synth_cells,7896
 mlse_lane,timed_endpoints,13956
-mlse_lane,wire_length_um,493539
+mlse_lane,wire_length_um,493541
 mlse_tile,bench_cycles,2101
 mlse_tile,bench_symbols_per_cycle,64
 mlse_tile,cell_area_um2,5116.88

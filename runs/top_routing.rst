@@ -770,15 +770,18 @@ and changed cells are legalised, and their nets get new global routes
   10th and was stopped there.
 
 The committed stage is the third trial's. Its route reaches GDS with the
-two markers at tile 15, which ``signoff/pending`` lists under
-``routing``. Eco stage: 47 cells to SLVT (setup -22.2 to +9.0 ps on the
-stage's extraction), finish setup +9.0 ps, hold +12.8 ps, no cell pin over
-320 ps. The ``RESULT`` section at the end of the drv stage's log does not
-count: the extraction there does not replace the parasitics read at the
-start, so its slacks and slews are those of the layout before the stage
-(-18.8 ps, 106.3 ps at the moved split's input). It is to be mended with
-the stage's next change; the figures below come from the finish stage,
-sign-off and the project's own checks.
+two markers at tile 15, which ``signoff/pending`` listed under
+``routing`` until the reroute stage below. Eco stage: 47 cells to SLVT
+(setup -22.2 to +9.0 ps on the stage's extraction), finish setup +9.0 ps,
+hold +12.8 ps, no cell pin over 320 ps. The ``RESULT`` section at the end
+of the drv stage's log did not count in this run: the extraction there did
+not replace the parasitics read at the start, so its slacks and slews were
+those of the layout before the stage (-18.8 ps, 106.3 ps at the moved
+split's input). The section now reads a SPEF written by its own
+extraction session; run again on the unchanged route, the stage wrote a
+byte-identical database and read setup -22.2 ps, hold +14.2 ps, no pin
+over 320 ps and 11 over the stage's 280 ps target at SS (worst
+``wire3274/A``, 304.0 ps, the ``ahb_hready`` net that has no relay).
 
 Sign-off of the drv stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -864,3 +867,131 @@ the fabric clock's root buffer and the delay buffer behind it (84.8,
 three read between 60 and 61.6 ps. Sign-off reads the flops' clock pins
 (56.6 ps at most) and passes. The fix belongs in the clock stage: relays on those branches and
 the tree balanced again.
+
+Routing repair on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every call of the router on the routed top takes up every net, so the two
+markers of ``_00789_`` are mended by a stage of their own, ``reroute``
+(``flow/reroute.tcl``), between drv and eco. It reads the nets named in
+the drv stage's last router report, writes the routed top as DEF and turns
+every other net into special wiring (``flow/hold_nets.py``: each wire,
+patch and via as a flush-ended special path or via), so that a scratch
+session (``flow/reroute_nets.tcl``, 8 threads) can route only the named
+nets. Their new wires are read back into the database with ``read_def
+-floorplan_initialize``, and the router's check is run over the new wires
+and the old markers with 5 µm around them, once on the layout before the
+stage (in a session of its own) and once after. A marker counts when it is
+new or names a rerouted net.
+
+Each marker is a via from the first M2 track beside the tile
+(y = 127.827 µm) whose M3 landing reaches y = 127.813 µm, 13 nm from the
+tile's obstruction. The router flags it and still keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets routed again
+     - scratch router's last count
+     - on the routed top
+   * - ``_00789_`` alone
+     - 1
+     - 2 (the same kind at x = 22.3 and 30.4 µm, from the 1st iteration to the 20th)
+     - not spliced
+   * - with an M3 strip of 18 nm outside each tile edge in the scratch session
+     - 1
+     - 4 (the same two, and each landing a short with the strip)
+     - not spliced
+   * - every signal net with a wire within 1.5 µm of a marker, M3 strip
+     - 177
+     - 22 (11 landings of 7 nets on the same edge track at tiles 14 and 15, each a spacing marker and a short with the strip)
+     - not spliced
+   * - the same 177 nets, an M2 strip of 30 nm over that track
+     - 177
+     - 0 from the 14th iteration
+     - 36 new corner-spacing markers in the stage's check; ``signoff run --only routing``: 37 (34 on M3, 1 on M2, 2 on M5)
+   * - ``_00789_`` alone, M2 strip (committed)
+     - 1
+     - 0 from the 3rd iteration
+     - 0 new markers (14 in the area before, 12 after); ``signoff run --only routing`` passes
+
+The scratch router reported none of the corner-spacing markers, so it
+does not hold a new wire's convex corners to the held nets' special
+wiring, and each rerouted net can break that rule against its
+neighbours. The fewer nets are routed
+again, the fewer neighbours. Apart from the two markers of ``_00789_``,
+the area check found 12 markers before and after, on nets that the stage
+does not touch (``_00821_``, ``net5343``, ``net6378``), and sign-off's routing check, which reads
+the whole layout, does not report them. The committed stage took 62 s;
+eco chose the same 47 Vt swaps, finish read setup +9.0 ps and hold
++12.8 ps, as before the stage.
+
+Sign-off after the reroute stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing row was taken out of ``signoff/pending`` once ``signoff run
+--only routing`` had passed on the stage's layout. Whole run (``-j 8
+--record``, alone, 51 minutes):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 617 s
+   PASS  electrical   13 of 13 items passed, 217 s
+           slew/func/SS pass 0 pins over; worst wire3274/A 0.304 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 217 s
+           setup/func/SS pass 0.008972 ns, u_lms.gen_group[0].tap_q[19]_reg/QN to u_lms.r2_tap_step[58]_reg/D
+           hold/func/FF pass 0.004138 ns, adc_valid to u_input.gen_tile_valid[0].valid_copy_reg/D
+   PASS  clocks       16 of 16 items passed, 299 s
+           port_skew/func/SS/lane_clk pass 0.028675 ns (at most 0.05)
+           slew/func/TT pass 56.563 ps (at most 60), tile_window[900]_reg/CLK; 0 of 1730 pins over
+   PASS  lvs          7 of 7 items passed, 696 s
+   PASS  ir           2 of 2 items passed, 797 s
+           drop/VDD pass 1.075 % (at most 2.5); drop/VSS pass 1.4743 % (at most 2.5)
+   OPEN  mutants      1 of 2 items passed, 1743 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   PASS  drc          3 of 3 items passed, 3059 s
+           note: the deck ran on 303 of the die's 1512 windows; --seed draws others
+   SIGNOFF OPEN mlse_lane (not signed off): 28 passed; open: mutants
+
+Every figure other than routing equals the drv stage's run: the stage
+changed one net's wires. The record holds this run's figures.
+
+Own checks after the reroute stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the databases of the run above, after it ended, the same commands as
+after the drv stage (``make own-checks`` step by step, ``reports`` with
+``-k``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush
+     - 17 of 17 top chains and the tile chain pass; the fault target fails on chain 5 alone
+   * - flat setup, SS, func
+     - +9.0 ps
+   * - flat hold, FF, func and shift
+     - +4.4 ps; tile to top +18.9 ps
+   * - flat slew against each pin's limit
+     - none over at SS or FF
+   * - insertion and skew at SS, both levels
+     - 531.9 ps and 59.8 ps
+   * - port registers against the mean
+     - 30.3 ps at SS, 23.7 ps at TT, 21.4 ps at FF (50 at most)
+   * - clock slew at TT
+     - 84.8 ps at ``clkbuf_0_fabric_clk/A``, 23 pins over 60 ps, a miss (``signoff/pending``, ``report-latency-TT``)
+   * - flat setup, SS, shift
+     - -4,140.7 ps on ``scan_en``, the session's weakness (``signoff/pending``, ``report-timing-SS-shift``)
+   * - layout figures, floorplan checks, four-state reset simulation
+     - pass
+   * - fault targets
+     - every one fails as expected
+
+The table after the drv stage gives 39.8 ps for the port registers at FF;
+this run reads 21.4 ps with the same SS and TT figures, on a layout in
+which one data net changed. The difference was not traced. The two misses
+of the project's own reports now stand in ``signoff/pending`` under keys
+without a colon, which sign-off leaves to the project.

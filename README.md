@@ -21,14 +21,19 @@ runs in both modes at every corner.
   clocks and routed clean, but 3 pins read over the 320 ps slew limit at
   SS, and the project's flat check found 24 when the tiles' input cells
   count (448.2 ps behind tile 11's `x_in` pins), which sign-off does not
-  see through the tiles' Liberty views. A new stage on the routed top,
-  `drv`, puts 36 relays on the slow spine nets, upsizes nine weak drivers,
-  moves the west input gate's two far clock split buffers toward their
-  registers and routes the top again. The whole run on this commit's flow
-  reads `SIGNOFF OPEN`: 27 checks pass, electrical, slack, clocks,
-  LVS and DRC among them. Open, each a row of `signoff/pending`: 2 M3 spacing
-  markers that the new route left against tile 15's abstract (`routing`),
-  and mutants (25 of 30).
+  see through the tiles' Liberty views. A stage on the routed top, `drv`,
+  puts 36 relays on the slow spine nets, upsizes nine weak drivers, moves
+  the west input gate's two far clock split buffers toward their
+  registers and routes the top again, which left two M3 spacing markers
+  against tile 15's abstract. The next stage, `reroute`, routes that one
+  net again with every other net held. The whole run on this commit's
+  flow reads `SIGNOFF OPEN`: 28 checks pass, routing, electrical,
+  slack, clocks, LVS and DRC among them. Open in sign-off, as a row of
+  `signoff/pending`: mutants (25 of 30, the survivors show at no output
+  within the specification). The project's own reports add two rows:
+  clock slew at TT over every clock pin (84.8 ps against 60, where
+  sign-off reads the flops' pins at 56.6 ps) and the flat shift-mode
+  setup session's `scan_en` weakness.
   The RTL is frozen and the outline fixed (534.492 x 277.290 µm).
 
 ![Routed mlse_lane, M2 to M7: sixteen tiles in two rows around the spine](runs/mlse_lane_final.png)
@@ -39,8 +44,8 @@ Figures come from the runs recorded in `runs/` on the commit that carries
 this README. "Sign-off" figures are from whole `signoff run`s on the
 routed levels (`signoff/mlse_tile.toml`, `signoff/mlse_lane.toml`): the
 tile's fourth run, and for the top the whole run on this commit's flow,
-its fifth run through the drv stage (top routing record, "Sign-off of the
-drv stage"). Flow figures
+its fifth run through the drv and reroute stages (top routing record,
+"Sign-off after the reroute stage"). Flow figures
 are the flow's own, at SS with 5 % derates and uncertainty, in the
 functional mode; "flat" figures come from `make own-checks` on the same
 databases.
@@ -57,7 +62,7 @@ databases.
 | clock slew at TT | 60 ps | tile 37.5 ps; top 56.6 ps at the flops in sign-off, flat 84.8 ps with 23 clock pins over, a miss | tile routing, top routing |
 | static IR drop in a tile | 0.5 % | 0.092 % at the workload's 27.8 mW (sign-off) | tile routing |
 | static IR drop at the top | 2.5 % | 1.08 % VDD, 1.48 % VSS from the bump model (sign-off) | top routing |
-| routing and DRC | clean | tile clean; top deck clean, 2 router markers against tile 15's abstract, pending | tile routing, top routing |
+| routing and DRC | clean | both levels clean in sign-off (top through the reroute stage) | tile routing, top routing |
 | slew | 320 ps at every corner | tile 273.5 ps at SS; top 304.0 ps at SS in sign-off, flat none over at SS and FF with the tiles' cells | tile routing, top routing |
 | LVS | clean | both levels pass | tile routing, top routing |
 | decisions, taps, α against the model | bit exact | 11 of 11 bench runs pass, RTL and tile netlists | `signoff --only bench`, tile `gatesim` |
@@ -78,17 +83,8 @@ databases.
 
 ## Open items
 
-* Top `routing`: 2 M3 spacing markers between `_00789_` and tile 15's
-  abstract at the spine's lower edge, left by the drv stage's route (top
-  routing record, "Slew on the routed top"). The stage routes every net
-  again: with the old wires kept the router took up every net anyway and
-  once stopped on `DRT-1231` at a pin that no edit had touched, so each
-  change of the stage costs a whole route (about 45 minutes at 12
-  threads). Its first trial left two markers of the same kind at tile 12,
-  and an M3 blockage strip along the tile edges left 13. A route of only
-  the marked net on the routed database, which keeps every other wire, has
-  not been tried.
-* The project's clock slew at TT (60 ps at every clock pin): 23 clock pins read over it in the
+* The project's clock slew at TT (60 ps at every clock pin), a row of
+  `signoff/pending` (`report-latency-TT`): 23 clock pins read over it in the
   flat latency report on this commit's layout: 84.8 ps at the fabric
   clock's root buffer, fed from its port; 80.2 and 79.3 ps at the first
   clock buffers of tiles 14 and 1, at the ends of the trunk's first
@@ -105,9 +101,11 @@ databases.
   sign-off's `electrical` check does not see a slow tile input; the
   project's flat timing checks every pin of both levels and stands in
   (`make reports`).
-* The drv stage's closing section reads the parasitics that it loaded
-  before its edits, so its slacks and slews are the old layout's; the
-  finish stage, sign-off and the flat checks give the figures.
+* The reroute stage's scratch router does not hold a new wire's convex
+  corners to the held nets: a trial that routed 177 neighbouring nets
+  again left 37 corner-spacing markers that only the check after the
+  splice and sign-off found (top routing record, "Routing repair on the
+  routed top"). The stage therefore routes only the nets with markers.
 * Top mutants: the five survivors show at no output within the
   specification (verification plan, Mutants).
 * `flow/grt.tcl` serves both levels, so any change to it runs the tile's
@@ -116,8 +114,9 @@ databases.
   (top routing record). A top-only order of repairs needs a script of its
   own so that the signed-off tile is not routed again.
 * The flat shift-mode setup session reports `scan_en` against the lane to
-  fabric bound (-4,148.4 ps), a path that the mode does not have (the
-  session leaves `scan_en` free), which is a weakness of that session.
+  fabric bound (-4,140.7 ps), a path that the mode does not have (the
+  session leaves `scan_en` free), which is a weakness of that session; a
+  row of `signoff/pending` (`report-timing-SS-shift`).
 * The flow's incremental global routes have no overflow iterations of
   their own: two trials stopped on `GRT-0116` after repair (top routing
   record).
@@ -170,8 +169,10 @@ Stages skip themselves when the content of their inputs, and the pinned
 thread count of their level, is unchanged. After routing, the top has a
 stage of its own, `drv` (`flow/drv_eco.tcl`: slew relays, weak drivers
 upsized, the west input gate's far clock splits moved, every net routed
-again, about 45 minutes at 12 threads), before the eco stage (Vt swaps and
-fill) and finish.
+again, about 45 minutes at 12 threads), then `reroute`
+(`flow/reroute.tcl`: the nets of the router's last markers routed again
+in a scratch session that holds every other net as special wiring, about
+a minute), before the eco stage (Vt swaps and fill) and finish.
 Run a top sign-off alone: beside the flat reports (three sessions of
 several GB each) it was stopped by the kernel's out-of-memory killer on
 this 47 GB machine. `make signoff` runs them one after the other.
