@@ -257,3 +257,50 @@ project's flat latency report reads 531.9 ps of insertion and 59.8 ps of
 skew at SS; its clock slew at TT misses on 23 other clock pins of the
 trunk's branches, the top flop tree and the fabric clock's root (top
 routing record, "Own checks after the drv stage").
+
+Top trial: a buffer at each tile clock pin (not taken)
+------------------------------------------------------
+
+Eight of the 23 clock pins over 60 ps at TT are the tiles' first clock
+buffers, at the end of the quarter branches, where one ``BUFx24`` drives
+four tile pins about 33 µm to each side. In a scratch copy of the flow
+(nothing of it is committed), the clock stage put a ``BUFx8`` SLVT 1.5 µm
+into the spine from each tile's clock pin, driven by its quarter buffer,
+and the flow ran from the floorplan through global route at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - committed flow
+     - trial
+   * - tile clock pins, slew at TT on the placement estimate (top level)
+     - 64.3 to 68.7 ps
+     - under 45 ps (none listed)
+   * - tile flops' mean arrival at SS (clock stage)
+     - 529.2 ps
+     - 543.6 ps
+   * - top branches after the balance (clock stage)
+     - 514.0 to 527.5 ps
+     - 529.5 to 543.0 ps
+   * - hold buffers (clock stage)
+     - 2,932
+     - 2,995
+   * - setup at global route, SS
+     - -10.4 ps
+     - -150.1 ps, ``adc_valid`` to ``u_input.gen_tile_valid[7].valid_copy_reg``
+   * - hold at global route, FF
+     - +14.9 ps
+     - +3.2 ps
+   * - pins over 320 ps at global route
+     - none listed
+     - 8 (537.1 ps at ``_07631_/A``)
+
+The tree side worked as drawn: the pins' slew fell and the balance
+followed the later tiles. The global-route stage's repairs did not: its
+setup repair ended at -7.2 ps, but its closing estimate read -150.1 ps on
+the ``adc_valid`` spine chain, where one ``load_slew`` buffer took 186 ps,
+and eight pins over the slew limit. The cause was not traced. The trial
+is left for a session that can take the top from its clock stage to
+sign-off (about three and a half hours); the fabric clock's root and the
+west strip's leaf buffers need other fixes (README, open items).

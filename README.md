@@ -86,7 +86,9 @@ databases.
 * The project's clock slew at TT (60 ps at every clock pin), a row of
   `signoff/pending` (`report-latency-TT`): 23 clock pins read over it in the
   flat latency report on this commit's layout: 84.8 ps at the fabric
-  clock's root buffer, fed from its port; 80.2 and 79.3 ps at the first
+  clock's root buffer, which the `fabric_clk` pin on the north edge feeds
+  over 130 µm of wire across a tile's area, where no cell can stand (the
+  port's driver model is a `BUFx4`); 80.2 and 79.3 ps at the first
   clock buffers of tiles 14 and 1, at the ends of the trunk's first
   quarter branch, and 65 to 70 ps at six more tiles'; up to 67.4 ps at the
   top flop tree's leaf buffers in the west strip; 61.6 ps at a clock
@@ -94,9 +96,10 @@ databases.
   (99.4 ps at the west input gate's far split, which the drv stage moved).
   The branches that the clock stage draws as one long wire (the trunk's
   quarter branches into the tiles' clock pins, the top flop tree's leaf
-  drivers in the west strip, the fabric clock's root) need relays there,
-  and the tree balanced again; sign-off, which reads the flops' clock
-  pins, passes.
+  drivers in the west strip) need relays there, and the tree balanced
+  again. The fabric clock's root needs its pin where a cell can stand
+  beside it, at the spine's end, which changes the interface. Sign-off,
+  which reads the flops' clock pins, passes.
 * The tile's Liberty views carry no slew limit on their input pins, so
   sign-off's `electrical` check does not see a slow tile input; the
   project's flat timing checks every pin of both levels and stands in
