@@ -292,15 +292,15 @@ and the flow ran from the floorplan through global route at 12 threads.
    * - hold at global route, FF
      - +14.9 ps
      - +3.2 ps
-   * - pins over 320 ps at global route
-     - none listed
+   * - pins over 320 ps in the global route's closing estimate
+     - 15 (583.8 ps at ``wire1092/A``)
      - 8 (537.1 ps at ``_07631_/A``)
 
 The tree side worked as drawn: the pins' slew fell and the balance
 followed the later tiles. The global-route stage's repairs did not: its
 setup repair ended at -7.2 ps, but its closing estimate read -150.1 ps on
-the ``adc_valid`` spine chain, where one ``load_slew`` buffer took 186 ps,
-and eight pins over the slew limit. The cause was not traced. The trial
+the ``adc_valid`` spine chain, where one ``load_slew`` buffer took 186 ps.
+The cause was not traced. The trial
 is left for a session that can take the top from its clock stage to
 sign-off (about three and a half hours); the fabric clock's root and the
 west strip's leaf buffers need other fixes (README, open items).
