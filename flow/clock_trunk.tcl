@@ -61,8 +61,10 @@ set centre_net $net
 
 # TILE TREE
 # Two half and four quarter buffers split the centre into equal branches.
-# Each quarter buffer stands between two columns and drives their four tile
-# pins.
+# Each quarter buffer stands between two columns and drives a buffer in front
+# of each of their four tile pins. Driven straight over the quarter branch,
+# the tile pins read 65 to 80 ps of clock slew at TT on the sixth top run's
+# routed layout, against 60 ps.
 set quarter_x {}
 foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   lassign $pair first second
@@ -83,7 +85,12 @@ foreach half {0 1} {
     set quarter_net [buffer_net clkquarter_$quarter $trunk_buffer [lindex $quarter_x $quarter] $spine_y $half_net]
     foreach column [list [expr {2 * $quarter}] [expr {2 * $quarter + 1}]] {
       foreach iterm [dict get $columns [lindex $column_x $column]] {
-        $iterm connect $quarter_net
+        set box [$iterm getBBox]
+        set x [centre_x $box]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set y [expr {$y < $spine_y ? $y + $tile_pin_offset : $y - $tile_pin_offset}]
+        set name clkpin_[regsub -all {\W} [[$iterm getInst] getName] _]
+        $iterm connect [buffer_net $name $tile_pin_buffer $x $y $quarter_net]
       }
     }
   }
@@ -161,11 +168,61 @@ detailed_placement
 # buffer of its own at its middle. The branch balance that follows counts the
 # added stage. Only leaves of flops are split: split nets of clock gates gave
 # the gates slow edges (a gate's clock-to-output rose from 12 to 94 ps on the
-# global route).
+# global route). A group far from the driver gets its
+# buffer part of the way towards it, so that the input and output wires share
+# the slew: at the group's middle, the west input gate's two far groups
+# stood 112 and 120 um from their BUFx12 and read 104 ps of slew at SS on the
+# fifth top run's routed layout, and their port registers arrived 46.4 ps
+# after the port registers' mean.
 proc pin_x {iterm} {
   return [centre_x [[$iterm getInst] getBBox]]
 }
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The point a share of the way from one point to another: on the straight
+# line, or where that falls on a tile, on either right-angled path.
+proc point_along {from to share} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {$share * (abs($dx) + abs($dy))}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  set points [list [list [expr {$x0 + $share * $dx}] [expr {$y0 + $share * $dy}]]]
+  if {$length <= abs($dx)} {
+    lappend points [list [expr {$x0 + $sx * $length}] $y0]
+  } else {
+    lappend points [list $x1 [expr {$y0 + $sy * ($length - abs($dx))}]]
+  }
+  if {$length <= abs($dy)} {
+    lappend points [list $x0 [expr {$y0 + $sy * $length}]]
+  } else {
+    lappend points [list [expr {$x0 + $sx * ($length - abs($dy))}] $y1]
+  }
+  foreach point $points {
+    lassign $point x y
+    set free 1
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {$x >= [ord::dbu_to_microns [$box xMin]] && $x <= [ord::dbu_to_microns [$box xMax]] &&
+            $y >= [ord::dbu_to_microns [$box yMin]] && $y <= [ord::dbu_to_microns [$box yMax]]} {
+          set free 0
+        }
+      }
+    }
+    if {$free} {
+      return $point
+    }
+  }
+  return $to
+}
+
 proc split_long_leaves {span buffer} {
+  global far_group_distance far_group_share far_group_buffer
   set block [ord::get_db_block]
   set count 0
   foreach net [$block getNets] {
@@ -241,8 +298,14 @@ proc split_long_leaves {span buffer} {
       }
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set from [list [pin_x $driver] [ord::dbu_to_microns [[[$driver getInst] getBBox] yMin]]]
+      set cell $buffer
+      if {[distance $from [list $x $y]] > $far_group_distance} {
+        lassign [point_along $from [list $x $y] $far_group_share] x y
+        set cell $far_group_buffer
+      }
       set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_split$index
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
       [[lindex $group 0 1] getNet] setSigType CLOCK
       incr index

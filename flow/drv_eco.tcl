@@ -3,18 +3,17 @@ source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
 # SLEW REPAIR ON THE ROUTED TOP
-# The grt stage repairs slew on its own estimate before the timing repairs
-# and never after them. On the fifth top run's routed layout three pins read
-# over the kit's 320 ps at SS, and 27 when the tiles' input pins count, whose
-# views carry no limit: 37 nets had a load over 280 ps, each a spine net that
-# the router took round on M2 (net1939: 89 um from its driver to tile 4,
-# 6.1 kOhm and 69 fF extracted, 444 ps at the pin). Each such net gets one
-# relay halfway from its driver to its farthest slow load, which drives every
-# load nearer to it than to the driver, and a weak driver of such a net is
-# upsized. The west input gate's two far clock groups get their buffers
-# moved (below). Only the relays and the changed cells are placed; every
-# other cell stays where it is, and only their nets are routed globally
-# again. The router then routes every net from its global route (ROUTES).
+# On the fifth top run's routed layout 37 nets had a load over 280 ps at SS,
+# each a spine net that the router took round on M2 (net1939: 89 um from its
+# driver to tile 4, 6.1 kOhm and 69 fF extracted, 444 ps at the pin), at a
+# time when the grt stage repaired slew only before its timing repairs. It
+# now repairs slew after them too, and this stage mends what the routed
+# layout still shows: each such net gets one relay halfway from its driver to
+# its farthest slow load, which drives every load nearer to it than to the
+# driver, and a weak driver of such a net is upsized. Only the relays and the
+# changed cells are placed, and only their nets are routed globally again.
+# The router then routes every net from its global route (ROUTES). With
+# nothing to mend, the routed layout is kept.
 set drv_slew_target 280.0        ;# ps at SS: 12.5 % under the limit, for the new routes
 set drv_buffer BUFx12f_ASAP7_75t_L
 set drv_min_distance 20.0        ;# um: a nearer load is the driver's to mend, not a relay's
@@ -61,24 +60,12 @@ puts "nets with a load over $drv_slew_target ps at SS: [dict size $slow]"
 
 # Clock nets: every load over the clock target at SS, where these nets' wire
 # delay makes the slew nearly the same as at TT (99.4 at TT against 104.2 at
-# SS at the west input gate's far split). The two far splits of that gate
-# are moved (below); the other clock nets are listed.
-set split_moves {
-  clknet_3_6_0_u_input_u_west_gate_gated_clk_split11352
-  clknet_3_7_0_u_input_u_west_gate_gated_clk_split11354
-}
-set split_input_nets {}
-foreach name $split_moves {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "clock buffer $name not found"
-  }
-  lappend split_input_nets [[[$inst findITerm A] getNet] getName]
-}
+# SS at the west input gate's far split in the fifth top run). They are
+# listed for the clock stage.
 set slow_clock {}
 foreach net [get_nets -hierarchical *] {
   set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] ne "CLOCK" || [$db_net getName] in $split_input_nets} {
+  if {[$db_net getSigType] ne "CLOCK"} {
     continue
   }
   foreach pin [get_pins -of_objects $net] {
@@ -275,56 +262,8 @@ dict for {name entry} $slow_clock {
   puts "clock net $name, left to the clock stage: [join $slews {, }]"
 }
 
-# THE WEST INPUT GATE'S FAR LEAF GROUPS
-# The clock stage split the gate's two long leaves and put each far group's
-# buffer at its group's middle, 112 and 120 um from the BUFx12 that drives
-# it, with no repeater between: on the fifth run's routed layout the first
-# one's input read 104 ps of slew at SS and 99.4 ps at TT (the project's
-# limit for clock pins is 60 ps), and its four port registers arrived
-# 46.4 ps after the port registers' mean at SS (limit 50). In the first
-# trial of this stage that buffer, moved 70 % of the way from its driver to
-# its registers as a BUFx8 SLVT, read 60.6 ps at its input and 43.4 ps at
-# its registers at TT, and its registers came 10 to 15 ps earlier; the
-# second one read 93.0 ps at its input. Both now move 65 % of the way, where
-# the input and output wires share the slew about equally.
-foreach name $split_moves {
-  set inst [$block findInst $name]
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  set from ""
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set from [location $iterm]
-    }
-  }
-  set sinks {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  set x 0.0
-  set y 0.0
-  foreach iterm $sinks {
-    lassign [location $iterm] sx sy
-    set x [expr {$x + $sx / [llength $sinks]}]
-    set y [expr {$y + $sy / [llength $sinks]}]
-  }
-  set at [list [expr {[lindex $from 0] + 0.65 * ($x - [lindex $from 0])}] \
-            [expr {[lindex $from 1] + 0.65 * ($y - [lindex $from 1])}]]
-  $inst swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-  $inst setLocation [expr {round([lindex $at 0] * $dbu)}] [expr {round([lindex $at 1] * $dbu)}]
-  $inst setPlacementStatus PLACED
-  lappend changed $inst
-  dict set cut_nets [$input_net getName] 1
-  dict set cut_nets [$output_net getName] 1
-  puts [format "clock buffer %s: BUFx8_ASAP7_75t_SL, moved to (%.1f, %.1f), %.1f um from its driver, %d registers at (%.1f, %.1f)" \
-          $name {*}$at [distance $from $at] [llength $sinks] $x $y]
-}
-
 # PLACEMENT OF THE RELAYS
-# Every other placed cell is locked while the relays and the clock buffer
-# are legalised.
+# Every other placed cell is locked while the relays are legalised.
 set locked {}
 set new {}
 foreach inst [$block getInsts] {
@@ -360,6 +299,15 @@ foreach inst [concat $new $changed] {
 # input of a register that no edit had moved or touched
 # (u_fabric.snap_tap[33]_reg/SI).
 puts "nets with new global routes: [dict size $cut_nets]"
+if {[dict size $cut_nets] == 0 && [llength $changed] == 0} {
+  # NOTHING TO MEND
+  # The routed layout is kept as it is, and the route stage's markers go to
+  # the routing repair.
+  global_route -end_incremental
+  file copy -force build/$design/logs/route_drc.rpt build/$design/logs/drv_drc.rpt
+  puts "no relay and no resized cell: the routed layout is kept"
+  write_db build/$design/6_drv.odb
+} else {
 set unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -381,6 +329,7 @@ global_route -end_incremental -congestion_report_file build/$design/logs/drv_con
 detailed_route -output_drc build/$design/logs/drv_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 20
 check_antennas -report_file build/$design/logs/drv_antennas.rpt
 write_db build/$design/6_drv.odb
+}
 
 # RESULT
 # Extracted in a session of its own after the database is written, since

@@ -78,6 +78,25 @@ if {$design eq "mlse_lane"} {
   }
 }
 
+# TILE EDGES
+# The tiles' obstructions cover M1 to M5 up to their edges. A via onto the
+# first M2 track beside a tile's north or south edge puts its M3 landing
+# 13 nm from the tile, under the spacing rule, and the router took that track
+# for spine nets and kept the markers to its last iteration (fifth and sixth
+# top runs). An M2 strip outside each of those edges covers that track.
+if {$design eq "mlse_lane"} {
+  set strip [ord::microns_to_dbu $tile_edge_strip]
+  set m2 [[ord::get_db_tech] findLayer M2]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m2 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
+    odb::dbObstruction_create $block $m2 [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]
+  }
+}
+
 # ROWS AND TAPS
 # At the top, tapcell cuts the rows around the tiles and drops those narrower
 # than a strip, so the channels hold no cells.

@@ -87,11 +87,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
-
-# OUTLINE
-# Fixed at RTL freeze: two rows of eight tiles with 2 um channels, a 21.6 um
-# spine, an 8 um west and a 4 um east strip (the specification's Floorplan
-# section), 534.492 x 277.290 um.
-[[goal]]
-figure = "die_area_um2"
-max = 148210

@@ -44,10 +44,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chain is stitched after placement"
-
-# OUTLINE
-# Fixed at RTL freeze: 1,177 sites by 471 rows with a row's margin on the
-# spine edge (the specification's Floorplan section), 63.558 x 127.494 um.
-[[goal]]
-figure = "die_area_um2"
-max = 8104

@@ -34,7 +34,12 @@ set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_repeater_distance 90  ;# minimum-width wires, 90 to 160 ps a stage at 135 um
 set clock_leaf_span 40          ;# widest leaf behind one buffer
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
+set far_group_distance 80      ;# um from its driver to a far leaf group
+set far_group_share 0.65         ;# of the way from the driver to a far leaf group
+set far_group_buffer BUFx8_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
+set tile_pin_buffer BUFx8_ASAP7_75t_SL
+set tile_pin_offset 1.5         ;# um into the spine from a tile's clock pin
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 20

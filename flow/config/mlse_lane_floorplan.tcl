@@ -11,6 +11,7 @@ set spine_height 21.6           ;# 80 rows
 set west_strip_width 8.0           ;# ADC registers, their input and hold buffers
 set east_strip_width 4.0
 set tile_halo 0.27
+set tile_edge_strip 0.030        ;# M2 keep-out beside the tiles' north and south edges
 set row_min_width 3.0           ;# drops the rows left in the channels, keeps the strips
 set core_margin 0.270           ;# keeps the outer rails and their vias inside the die
 set fixed_reach 8.0             ;# reach of the fixed registers from a pin or a group's middle
