@@ -324,3 +324,39 @@ its first cycle, which repeats the command with the same result while
 ``adc_valid`` is low. Survivor 108 copies the snapshot early, which shows
 only while ``SNAP_BUSY`` is 1. The tool's search for changes that no output
 uses did not run at the top, because the design is too large.
+
+Flat timing
+-----------
+
+``make report-timing`` times both levels flat, with the sixteen tiles read
+from the tile's netlist and SPEF and the top's own constraints on every
+flop, in four OpenSTA sessions: setup at SS and hold at FF, in the
+functional and the shift mode. The shift sessions hold ``scan_en`` at 1 by
+case analysis, as the shift mode's constraints do, so no path starts at
+``scan_en``. With ``SE`` at 1 (or ``ENA`` at 1) this OpenSTA disables the
+only rising ``CLK`` to ``GCLK`` arc of ``ICGx1_ASAP7_75t_R``, because a
+conditional falling arc between the same pins evaluates to 1, and the
+registers behind the gate see no rising clock edge. The small case in
+``tests/cases/shift_icg`` shows it on three gated scan flops. The sessions
+therefore give the ``SE`` pins of the 618 clock gates (37 in each tile, 26
+at the top) a rising case, which the simulator does not read as a 1, and
+every other pin keeps ``scan_en`` at 1. A generated clock on ``GCLK`` is
+no substitute, since it loses the clock latency ahead of the gate.
+
+A shift session fails when a register sees no rising clock edge or when the
+``SI`` pin of a scan flop has no slack for its check, so every hop of every
+chain is timed. ``make report-scan-hop-fault`` puts a hold false path on one
+hop in tile 5 and must fail. On the final netlists and SPEF after the top's
+reroute stage, ``make -j 3 report-timing`` gave:
+
+=================  ===================================  ============  =============
+session            registers without a rising edge      scan hops     worst slack
+                   with ``scan_en`` at 1 and no case
+                   on the gates
+=================  ===================================  ============  =============
+setup, SS, shift   61,952 (1,216 at the top, 3,796      62,466 timed  +363.3 ps
+                   in each tile)
+hold, FF, shift    61,952, as at SS                     62,466 timed  +4.4 ps
+setup, SS, func    not counted                          not checked   +9.0 ps
+hold, FF, func     not counted                          not checked   +4.4 ps
+=================  ===================================  ============  =============

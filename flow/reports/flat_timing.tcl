@@ -22,14 +22,76 @@ if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   read_constraints $::env(EXTRA_SDC)
 }
 
+proc region {pin} {
+  if {[regexp {^gen_tile\[([0-9]+)\]\.u_tile/} [get_full_name $pin] -> index]} {
+    return $index
+  }
+  return top
+}
+
+# Clock pins of registers that see no rising edge (the flow uses no flop on
+# the falling edge).
+proc unclocked_registers {} {
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin arrival_max_rise] < -1e20} {
+      lappend unclocked $pin
+    }
+  }
+  return $unclocked
+}
+
+# Pins counted at the top and in each tile.
+proc level_counts {pins} {
+  set top 0
+  set tiles {}
+  for {set index 0} {$index < 16} {incr index} {
+    set tile($index) 0
+  }
+  foreach pin $pins {
+    set where [region $pin]
+    if {$where eq "top"} {
+      incr top
+    } else {
+      incr tile($where)
+    }
+  }
+  for {set index 0} {$index < 16} {incr index} {
+    lappend tiles $tile($index)
+  }
+  set counts [lsort -unique -integer $tiles]
+  if {[llength $counts] == 1} {
+    return "top $top, each tile $counts"
+  }
+  return "top $top, tiles [join $tiles /]"
+}
+
 # SHIFT MODE
-# OpenSTA passes no rising edge through an ICGx1 whose SE is held at 1, which
-# would leave every gated register untimed. Here scan_en is left free
-# instead, so both legs of each scan mux and every gate's clock are timed at
-# the shift period. This times more paths than the mode has, never fewer.
+# The constraints hold scan_en at 1. This OpenSTA then disables the clock
+# gate's only rising CLK to GCLK arc, an arc without a condition, because the
+# conditional falling arc beside it evaluates to 1, and every register behind
+# a gate loses its rising edge. ENA at 1 does the same. The gates' own SE pins
+# get a rising case on top of scan_en, which the simulator does not take for
+# a 1, so the rising arc comes back. Every other pin keeps scan_en at 1, and
+# no data path reaches the gates' SE pins.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  puts "shift mode: scan_en left free, since a clock gate held open stops the clock in OpenSTA"
+  sta::find_timing
+  set registers [all_registers -edge_triggered -clock_pins]
+  set unclocked [unclocked_registers]
+  puts "shift mode, scan_en at 1 alone: [llength $unclocked] of [llength $registers] registers without a clock arrival ([level_counts $unclocked])"
+
+  set gate_pins {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_pins [get_pins -of_objects $gate -filter "direction == input && name == SE"]
+  }
+  set gate_pins [join $gate_pins]
+  if {[llength $gate_pins] == 0} {
+    fail "shift mode: no clock gate SE pin found"
+  }
+  # The timer warns at each of these pins that scan_en's 1 differs from the case.
+  suppress_msg 1521
+  set_case_analysis rising $gate_pins
+  puts "shift mode: rising case on the SE pins of [llength $gate_pins] clock gates ([level_counts $gate_pins])"
 }
 
 # ANNOTATION
@@ -45,18 +107,52 @@ report_checks -path_delay $check -format end -group_path_count 20 -sort_by_slack
 # CLOCKED REGISTERS
 # A constant can stop a clock edge at a clock gate, and the paths of the
 # registers behind it then go untimed, so every register must see a rising
-# edge at its clock pin (the flow uses no flop on the falling edge).
+# edge at its clock pin.
 set registers [all_registers -edge_triggered -clock_pins]
 set unclocked {}
-foreach pin $registers {
-  if {[get_property $pin arrival_max_rise] < -1e20} {
-    lappend unclocked [get_full_name $pin]
-  }
+foreach pin [unclocked_registers] {
+  lappend unclocked [get_full_name $pin]
 }
 puts "\nregisters: [llength $registers], [llength $unclocked] without a clock arrival"
 if {[llength $unclocked] > 0} {
   puts "  [join [lrange $unclocked 0 9] "\n  "]"
   fail "[llength $unclocked] registers without a clock arrival in the $mode mode"
+}
+
+# SCAN HOPS
+# In the shift mode the scan input of every scan flop must be a timed
+# endpoint of this session's check. A hop without slack has lost its launch
+# or capture clock, is held by a constant, or an exception covers it.
+if {$mode eq "shift"} {
+  set hops 0
+  set untimed {}
+  set worst_hop ""
+  foreach cell [all_registers -edge_triggered -cells] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_name $pin] ne "SI"} {
+        continue
+      }
+      incr hops
+      set slack [get_property $pin slack_$check]
+      if {$slack > 1e20} {
+        lappend untimed [get_full_name $pin]
+      } elseif {$worst_hop eq "" || $slack < [lindex $worst_hop 1]} {
+        set worst_hop [list [get_full_name $pin] $slack]
+      }
+    }
+  }
+  puts [format "\nscan hops: %d scan inputs, %d timed for %s at %s, %d untimed" \
+          $hops [expr {$hops - [llength $untimed]}] $check_name $corner [llength $untimed]]
+  if {$worst_hop ne ""} {
+    puts [format "  worst hop %s %.1f ps" {*}$worst_hop]
+  }
+  if {$hops == 0} {
+    fail "scan hops: no scan input found"
+  }
+  if {[llength $untimed] > 0} {
+    puts "  [join [lrange $untimed 0 9] "\n  "]"
+    fail "scan hops: [llength $untimed] of $hops scan inputs untimed for $check_name at $corner"
+  }
 }
 
 # SLEW
@@ -107,13 +203,6 @@ foreach tile $tiles {
       lappend tile_outputs $pin
     }
   }
-}
-
-proc region {pin} {
-  if {[regexp {^gen_tile\[([0-9]+)\]\.u_tile/} [get_full_name $pin] -> index]} {
-    return $index
-  }
-  return top
 }
 
 # The path ends of one search are gone after the next, so each search is

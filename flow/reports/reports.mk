@@ -26,14 +26,16 @@ REPORT_TIMING_SESSIONS := SS-func SS-shift FF-func FF-shift
 REPORT_LATENCY_CORNERS := SS TT FF
 
 .PHONY: reports report-timing report-latency report-layout report-views
-.PHONY: reports-fault report-timing-fault report-slew-fault report-annotation-fault report-latency-fault report-layout-fault
+.PHONY: reports-fault report-timing-fault report-slew-fault report-annotation-fault report-scan-hop-fault
+.PHONY: report-latency-fault report-layout-fault
 .PHONY: $(addprefix report-timing-,$(REPORT_TIMING_SESSIONS)) $(addprefix report-latency-,$(REPORT_LATENCY_CORNERS))
 
 reports: report-timing report-latency report-layout
-reports-fault: report-timing-fault report-slew-fault report-annotation-fault report-latency-fault report-layout-fault
+reports-fault: report-timing-fault report-slew-fault report-annotation-fault report-scan-hop-fault report-latency-fault report-layout-fault
 
 # FLAT TIMING
-# Setup at SS and hold at FF, in the functional and the shift mode.
+# Setup at SS and hold at FF, in the functional and the shift mode. The shift
+# sessions also require the scan input of every scan flop to be timed.
 report-timing: $(addprefix report-timing-,$(REPORT_TIMING_SESSIONS))
 
 $(addprefix report-timing-,$(REPORT_TIMING_SESSIONS)): report-timing-%:
@@ -42,20 +44,25 @@ $(addprefix report-timing-,$(REPORT_TIMING_SESSIONS)): report-timing-%:
 	  $(call report_inputs,$(call report_corner,$*)) \
 	  $(REPORT_STA) flow/reports/flat_timing.tcl >$(REPORTS)/timing/$*.log 2>&1; \
 	status=$$?; \
-	grep -E '^(FAIL|PASS|Error|worst (setup|hold)|pins over|crossing|tile-to|top-to)' $(REPORTS)/timing/$*.log || tail -n 20 $(REPORTS)/timing/$*.log; \
+	grep -E '^(FAIL|PASS|Error|worst (setup|hold)|pins over|crossing|tile-to|top-to|shift mode|scan hops)' $(REPORTS)/timing/$*.log || tail -n 20 $(REPORTS)/timing/$*.log; \
 	exit $$status
 
 # CLOCK LATENCY
-# Each corner writes a table (.csv) and a summary (.txt).
+# One table a corner, $(REPORTS)/clock_latency/SS.txt, TT.txt and FF.txt,
+# with the session's log beside it. The tile's own constraints give its
+# clock pin's driver model and its port registers.
+REPORT_TILE_SDC ?= constraints/mlse_tile.sdc
+
 report-latency: $(addprefix report-latency-,$(REPORT_LATENCY_CORNERS))
 
 $(addprefix report-latency-,$(REPORT_LATENCY_CORNERS)): report-latency-%:
 	@mkdir -p $(REPORTS)/clock_latency
-	@env CORNER=$* SIGNOFF_MODE=func LANE_SDC=$(REPORT_LANE_SDC) REPORT_PREFIX=$(REPORTS)/clock_latency/$* \
-	  $(call report_inputs,$*) \
+	@rm -f $(REPORTS)/clock_latency/$*.txt
+	@env CORNER=$* SIGNOFF_MODE=func LANE_SDC=$(REPORT_LANE_SDC) TILE_SDC=$(REPORT_TILE_SDC) \
+	  LATENCY_TABLE=$(REPORTS)/clock_latency/$*.txt $(call report_inputs,$*) \
 	  $(REPORT_STA) flow/reports/clock_latency.tcl >$(REPORTS)/clock_latency/$*.log 2>&1; \
 	status=$$?; \
-	if [ -f $(REPORTS)/clock_latency/$*.txt ]; then cat $(REPORTS)/clock_latency/$*.txt; fi; \
+	sed -n '/^kind .* figure /,/^table: /p' $(REPORTS)/clock_latency/$*.log; \
 	grep -E '^(FAIL|PASS|Error)' $(REPORTS)/clock_latency/$*.log || tail -n 20 $(REPORTS)/clock_latency/$*.log; \
 	exit $$status
 
@@ -115,7 +122,7 @@ report-timing-fault:
 # tiles' own cells among the pins over it.
 report-slew-fault:
 	@mkdir -p $(REPORT_FAULTS)
-	@if env CORNER=SS SIGNOFF_MODE=func LANE_SDC=$(REPORT_LANE_SDC) EXTRA_SDC=tests/faults/slew_limit_100ps.sdc \
+	@if env CORNER=SS SIGNOFF_MODE=func LANE_SDC=$(REPORT_LANE_SDC) EXTRA_SDC=tests/cases/faults/slew_limit_100ps.sdc \
 	    $(call report_inputs,SS) \
 	    $(REPORT_STA) flow/reports/flat_timing.tcl >$(REPORT_FAULTS)/slew.log 2>&1; then \
 	  echo "report-slew-fault: the check passed a 100 ps slew limit"; \
@@ -157,12 +164,43 @@ report-annotation-fault:
 	}
 	@echo "report-annotation-fault: the check failed as expected"
 
+# A hold exception on one scan input must leave that chain hop untimed and
+# fail the shift session at FF. The hop is the first scan flop of the tile
+# netlist, in tile 5.
+report-scan-hop-fault:
+	@mkdir -p $(REPORT_FAULTS)
+	awk '$$1 ~ /^SDFH/ { name = $$2; sub(/^\\/, "", name); gsub(/[][]/, "\\\\&", name); \
+	  printf "set_false_path -hold -to [get_pins {gen_tile\\[5\\].u_tile/%s/SI}]\n", name; exit }' \
+	  $(REPORT_TILE_NETLIST) >$(REPORT_FAULTS)/scan_hop_false_path.sdc
+	@grep -q set_false_path $(REPORT_FAULTS)/scan_hop_false_path.sdc || { \
+	  echo "report-scan-hop-fault: no scan flop found in $(REPORT_TILE_NETLIST)"; \
+	  exit 1; \
+	}
+	@if env CORNER=FF SIGNOFF_MODE=shift LANE_SDC=$(REPORT_LANE_SDC) EXTRA_SDC=$(REPORT_FAULTS)/scan_hop_false_path.sdc \
+	    $(call report_inputs,FF) \
+	    $(REPORT_STA) flow/reports/flat_timing.tcl >$(REPORT_FAULTS)/scan_hop.log 2>&1; then \
+	  echo "report-scan-hop-fault: the check passed an untimed scan hop"; \
+	  exit 1; \
+	fi
+	@grep -E '^FAIL scan hops: 1 of [0-9]+ scan inputs untimed for hold at FF' $(REPORT_FAULTS)/scan_hop.log || { \
+	  tail -n 20 $(REPORT_FAULTS)/scan_hop.log; \
+	  echo "report-scan-hop-fault: no FAIL line for one untimed scan hop"; \
+	  exit 1; \
+	}
+	@grep -qE '^  gen_tile\[5\]\.u_tile/.*/SI$$' $(REPORT_FAULTS)/scan_hop.log || { \
+	  echo "report-scan-hop-fault: the untimed hop is not the one in tile 5"; \
+	  exit 1; \
+	}
+	@echo "report-scan-hop-fault: the check failed as expected"
+
 # One tile's clock pin 150 ps late must break the skew at SS. The table
 # must show that pin late, or the fault did not go in.
 report-latency-fault:
 	@mkdir -p $(REPORT_FAULTS)
-	@if env CORNER=SS SIGNOFF_MODE=func LANE_SDC=$(REPORT_LANE_SDC) EXTRA_SDC=tests/faults/tile_clock_pin_late.sdc \
-	    REPORT_PREFIX=$(REPORT_FAULTS)/clock_latency_SS $(call report_inputs,SS) \
+	@rm -f $(REPORT_FAULTS)/clock_latency_SS.txt
+	@if env CORNER=SS SIGNOFF_MODE=func LANE_SDC=$(REPORT_LANE_SDC) TILE_SDC=$(REPORT_TILE_SDC) \
+	    EXTRA_SDC=tests/cases/faults/tile_clock_pin_late.sdc LATENCY_TABLE=$(REPORT_FAULTS)/clock_latency_SS.txt \
+	    $(call report_inputs,SS) \
 	    $(REPORT_STA) flow/reports/clock_latency.tcl >$(REPORT_FAULTS)/clock_latency.log 2>&1; then \
 	  echo "report-latency-fault: the check passed a tile clock pin 150 ps late"; \
 	  exit 1; \
@@ -172,8 +210,10 @@ report-latency-fault:
 	  echo "report-latency-fault: no FAIL line for the skew"; \
 	  exit 1; \
 	}
-	@awk '$$1 ~ /^gen_tile\[[0-9]+\]/ && $$2 == "lane_clk" { pin[$$1] = $$4 } \
-	  END { late = pin["gen_tile[5].u_tile"]; early = late; for (tile in pin) if (tile != "gen_tile[5].u_tile" && pin[tile] < early) early = pin[tile]; \
+	@test -f $(REPORT_FAULTS)/clock_latency_SS.txt || { echo "report-latency-fault: no table written"; exit 1; }
+	@awk '$$1 == "tile_pin" && $$3 == "lane_clk" { pin[$$4] = $$6 } \
+	  END { late = pin["gen_tile[5].u_tile/lane_clk"]; early = late; \
+	        for (tile in pin) if (tile != "gen_tile[5].u_tile/lane_clk" && pin[tile] < early) early = pin[tile]; \
 	        printf "tile 5 clock pin %.1f ps, earliest other tile %.1f ps\n", late, early; exit (late - early < 100) }' \
 	  $(REPORT_FAULTS)/clock_latency_SS.txt || { echo "report-latency-fault: tile 5's clock pin is not late"; exit 1; }
 	@echo "report-latency-fault: the check failed as expected"
@@ -183,7 +223,7 @@ report-layout-fault:
 	@mkdir -p $(REPORT_FAULTS)
 	@rm -f $(REPORT_FAULTS)/mlse_lane_wide_channel.odb
 	LANE_ODB=$(REPORT_LANE_ODB) FAULT_ODB=$(REPORT_FAULTS)/mlse_lane_wide_channel.odb \
-	  $(REPORT_OPENROAD) tests/faults/lane_wide_channel.tcl >$(REPORT_FAULTS)/wide_channel.log 2>&1 || { \
+	  $(REPORT_OPENROAD) tests/cases/faults/lane_wide_channel.tcl >$(REPORT_FAULTS)/wide_channel.log 2>&1 || { \
 	  tail -n 20 $(REPORT_FAULTS)/wide_channel.log; exit 1; }
 	@if env TILE_NETLIST=$(REPORT_TILE_NETLIST) LANE_NETLIST=$(REPORT_LANE_NETLIST) TILE_ODB=$(REPORT_TILE_ODB) \
 	    TILE_FLOORPLAN_ODB=$(REPORT_TILE_FLOORPLAN_ODB) LANE_ODB=$(REPORT_FAULTS)/mlse_lane_wide_channel.odb \
