@@ -219,14 +219,63 @@ own-checks:
 	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault
 
 # HAND-OFF VIEWS
+# Both levels as integration takes them, each in a folder of its own with a
+# manifest. Stage records and work files stay in HANDOFF_WORK, which
+# flow/stage.sh names from build.
 HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_MODES := func shift
+OPENROAD_handoff := openroad -exit -no_init -threads 4
+handoff_stage = $(STAGE) $(shell realpath -m --relative-to=build $(HANDOFF_WORK)/$(1))
 
-handoff: lane-finish tile-views
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mlse_tile $(HANDOFF)/mlse_lane
-	cp build/mlse_tile/final.gds build/mlse_tile/final.v build/mlse_tile/final.spef \
-	  build/mlse_tile/mlse_tile.lef build/mlse_tile/mlse_tile_SS.lib build/mlse_tile/mlse_tile_TT.lib \
-	  build/mlse_tile/mlse_tile_FF.lib constraints/mlse_tile.sdc $(HANDOFF)/mlse_tile/
-	cp build/mlse_lane/final.gds build/mlse_lane/final.v build/mlse_lane/final.spef \
-	  constraints/mlse_lane.sdc $(HANDOFF)/mlse_lane/
-	@ls -l $(HANDOFF)/*
+.PHONY: handoff-lane-views handoff-sdc-tile handoff-sdc-lane handoff-fault
+
+# The latency report's tables go to integration whatever its clock slew
+# verdict, which the own checks judge and signoff/pending lists; a corner
+# without its table stops the hand-off.
+handoff: tile-views handoff-lane-views handoff-sdc-tile handoff-sdc-lane
+	@rm -rf $(REPORTS)/clock_latency
+	-@$(MAKE) -k report-latency
+	@sh flow/handoff.sh $(HANDOFF) $(HANDOFF_WORK) $(REPORTS)/clock_latency $(HANDOFF_MODES)
+
+# The lane's abstract and Liberty, written as the tile's are, with the tile's
+# Liberty of the same corner as the timing of its instances.
+handoff-lane-views: lane-finish
+	@for corner in SS TT FF; do \
+	  $(call handoff_stage,mlse_lane) views_$$corner $(HANDOFF_WORK)/mlse_lane/mlse_lane_$$corner.lib \
+	    flow/abstract.tcl $(CONFIG_lane) $(SDC_lane) build/mlse_lane/final.odb build/mlse_lane/final.spef $(VIEWS_lane) -- \
+	    env LEVEL=mlse_lane CORNER=$$corner VIEW_FOLDER=$(HANDOFF_WORK)/mlse_lane $(OPENROAD_handoff) flow/abstract.tcl || exit 1; \
+	done
+
+# Each sign-off mode's constraints, written back by the timer with the
+# mode's case analysis.
+handoff-sdc-tile handoff-sdc-lane: handoff-sdc-%: %-finish
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_stage,$(LEVEL_$*)) sdc_$$mode $(HANDOFF_WORK)/$(LEVEL_$*)/$(LEVEL_$*)_$$mode.sdc \
+	    flow/handoff.tcl flow/corners.tcl $(CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/final.odb build/$(LEVEL_$*)/final.spef $(VIEWS_$*) -- \
+	    env LEVEL=$(LEVEL_$*) SIGNOFF_MODE=$$mode HANDOFF_FOLDER=$(HANDOFF_WORK)/$(LEVEL_$*) $(OPENROAD_handoff) flow/handoff.tcl || exit 1; \
+	done
+
+# An empty lane Liberty must stop the hand-off before anything is copied.
+HANDOFF_FAULT := $(HANDOFF)/fault
+
+handoff-fault: handoff-lane-views handoff-sdc-tile handoff-sdc-lane
+	@rm -rf $(HANDOFF_FAULT)
+	@mkdir -p $(HANDOFF_FAULT)/work
+	cp -r $(HANDOFF_WORK)/mlse_tile $(HANDOFF_WORK)/mlse_lane $(HANDOFF_FAULT)/work/
+	: >$(HANDOFF_FAULT)/work/mlse_lane/mlse_lane_FF.lib
+	@if sh flow/handoff.sh $(HANDOFF_FAULT) $(HANDOFF_FAULT)/work $(REPORTS)/clock_latency $(HANDOFF_MODES) \
+	    >$(HANDOFF_FAULT)/handoff.log 2>&1; then \
+	  echo "handoff-fault: the hand-off took an empty Liberty"; \
+	  exit 1; \
+	fi
+	@grep -F 'mlse_lane_FF.lib is missing or empty' $(HANDOFF_FAULT)/handoff.log || { \
+	  cat $(HANDOFF_FAULT)/handoff.log; \
+	  echo "handoff-fault: no line for the empty Liberty"; \
+	  exit 1; \
+	}
+	@if [ -e $(HANDOFF_FAULT)/mlse_lane ]; then \
+	  echo "handoff-fault: a partial folder was left behind"; \
+	  exit 1; \
+	fi
+	@echo "handoff-fault: the hand-off failed as expected"
