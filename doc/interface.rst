@@ -30,7 +30,7 @@ port                   dir  width  clock       meaning
 ``ahb_hrdata``         out  32     fabric_clk
 ``ahb_hreadyout``      out  1      fabric_clk
 ``ahb_hresp``          out  1      fabric_clk  0 OKAY, 1 ERROR
-``scan_en``            in   1                  0 in functional mode
+``scan_en``            in   1                  clock gates' test enable, 0 in functional mode
 ``scan_in``            in   17                 chains 0 to 15 on lane_clk, 16 on fabric_clk
 ``scan_out``           out  17
 =====================  ===  =====  ==========  ==================================================
@@ -175,3 +175,27 @@ the pipeline. After it rises, words at edges 1 and 2 are ignored and edge 3
 can take the first word. A transfer whose address phase falls between edge
 3 after ``fabric_rst_n`` falls and edge 2 after it rises is held with
 ``ahb_hreadyout`` low and completes after edge 3.
+
+Test mode
+---------
+
+``scan_en`` is the test enable of every clock gate, and in a netlist also
+the scan enable of every scan flop. Functional operation holds it at 0.
+While it is 1 in the RTL, every gated register is clocked at every edge of
+its clock (specification, Scan and clock gating), which shows at the ports
+as follows:
+
+* At every ``lane_clk`` edge the tiles, ``tail_q``, the wrap, reduction and
+  output registers load as at an advance, whether ``adc_valid`` was 1 or
+  not, and ``fill`` counts. ``dec_data`` can change, and ``dec_valid`` does
+  not rise for such an edge.
+* At every ``fabric_clk`` edge ``CTRL``, ``INIT_ALPHA`` and every
+  ``INIT_TAP[k]`` take ``ahb_hwdata``, and the snapshot registers take the
+  lane's copies and set ``SNAP_VALID``.
+* Taps, α and the error count change only at an advance, as in functional
+  operation.
+
+After ``scan_en`` has been 1, both resets are applied, each for at least
+its minimum length, before the first word or transfer, since the register
+file, ``fill`` and the pipelines then hold values that no sequence of words
+and writes explains.

@@ -460,13 +460,50 @@ Scan and clock gating
 ---------------------
 
 Clock gates are ASAP7 ``ICGx1`` cells behind the ``mlse_clock_gate``
-wrapper, one for each register group, with the test enable on ``scan_en``.
+wrapper, one for each register group. A gate passes its clock when the
+functional enable or the test enable ``SE`` is 1, and ``SE`` is ``scan_en``
+at every gate of both levels. With ``NUM_TAPS`` at 8 the lane holds 618
+gates, 37 in each tile and 26 in the top:
+
+=============  ==============  =====  =============================================
+level          clock           gates  register groups
+=============  ==============  =====  =============================================
+``mlse_tile``  ``lane_clk``    37     X, the Booth correction, T, TL, P1, P2 and F
+                                      of each of the four positions, D1, S1, C,
+                                      the slicer's sign and symbol delay lines, W,
+                                      A1 to A12, SEL, SEL2 and DEC, all enabled by
+                                      ``pipe_en``
+``mlse_lane``  ``lane_clk``    14     ``tail_q`` with ``fill`` and its flags, R1 of
+                                      each group (4), R2, the step registers, the
+                                      tap accumulators, the α accumulator, the
+                                      error counter, ``wrap_eq``, ``wrap_sym``,
+                                      ``out_q`` and the lane's snapshot registers
+``mlse_lane``  ``fabric_clk``  12     ``CTRL``, ``INIT_ALPHA``, one for each
+                                      ``INIT_TAP[k]`` (``NUM_TAPS``), the command
+                                      shadow and the snapshot registers
+=============  ==============  =====  =============================================
+
+While ``scan_en`` is 1 every gate is open, so every gated register is
+clocked at every edge of its clock, whatever its functional enable. A
+register that has no load condition of its own in front of its input takes
+that input at each edge. The tile pipelines therefore move at every
+``lane_clk`` edge as at an advance, ``fill`` counts, R1, R2, the step, wrap
+and output registers and ``tail_q`` load, and at every ``fabric_clk`` edge
+``CTRL`` and the initial registers take ``ahb_hwdata`` while the shadow and
+the snapshot registers take their sources. The accumulators and the error
+counter keep their own conditions (Adaptation) and change only as they
+would with ``scan_en`` at 0. Ungated registers, among them the valid copies,
+``dec_valid``, the synchronizers and the handshake registers, do not see
+``scan_en``. The functional mode holds ``scan_en`` at 0.
+
 Full scan uses ``SDFHx1``, which has only ``QN``, so chains invert between
 flops. Each tile is one chain. Top chain k (0 to 15) runs through tile k and
 a share of the top's lane flops, and chain 16 holds the fabric flops. No
 chain mixes clocks or ends on a synchronizer's first stage. The scan ports
 are in the RTL, with ``scan_out`` tied low, and the flow stitches the
-chains after placement.
+chains after placement. The scan swap connects the ``SE`` pin of every scan
+flop to ``scan_en`` as well, so in a netlist a 1 on ``scan_en`` both opens
+the gates and shifts the chains.
 
 Timing budgets
 --------------
@@ -516,6 +553,10 @@ skew inside a tile                                     40
 spread of tile pin arrivals                            30
 top flops against tile flops                           30
 ==================================================  =====
+
+Registers on port paths stay within 50 ps of their level's mean clock
+arrival at every corner, and the clock slew at every clock pin stays within
+60 ps at TT.
 
 ``fabric_clk`` has its own small tree in the spine centre.
 
