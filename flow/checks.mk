@@ -16,7 +16,7 @@ check-floorplan:
 check-floorplan-fault:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/mlse_tile_pin_fault.odb
-	$(CHECK_OPENROAD) tests/faults/tile_pin_on_wrong_edge.tcl >$(CHECKS)/pin_fault.log 2>&1 || { tail -n 20 $(CHECKS)/pin_fault.log; exit 1; }
+	$(CHECK_OPENROAD) tests/cases/faults/tile_pin_on_wrong_edge.tcl >$(CHECKS)/pin_fault.log 2>&1 || { tail -n 20 $(CHECKS)/pin_fault.log; exit 1; }
 	@if CHECK_DB=$(CHECKS)/mlse_tile_pin_fault.odb LEVEL=mlse_tile $(CHECK_OPENROAD) flow/check_floorplan.tcl \
 	    >$(CHECKS)/check_floorplan_fault.log 2>&1; then \
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/check_floorplan_fault.log; \
@@ -35,7 +35,7 @@ check-floorplan-fault:
 # default time unit from the command file, because the RTL has no timescale.
 XCHECK_BENCH = tests/four_state/mlse_lane_xcheck_tb.sv
 XCHECK_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-XCHECK_FAULT = tests/faults/fabric_command_request_reset.patch
+XCHECK_FAULT = tests/cases/faults/fabric_command_request_reset.patch
 
 xcheck:
 	@mkdir -p $(CHECKS)/xcheck
@@ -72,7 +72,7 @@ check-flow:
 
 check-flow-fault:
 	@mkdir -p $(CHECKS)
-	@if LEVEL=mlse_tile STAGE=4_place EXTRA_SDC=tests/faults/unmatched_constraint.sdc \
+	@if LEVEL=mlse_tile STAGE=4_place EXTRA_SDC=tests/cases/faults/unmatched_constraint.sdc \
 	    $(CHECK_OPENROAD) flow/check_flow.tcl >$(CHECKS)/check_flow_fault.log 2>&1; then \
 	  echo "check-flow-fault: a constraint on a missing port passed"; \
 	  exit 1; \

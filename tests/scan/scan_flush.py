@@ -62,7 +62,7 @@ def break_chain(database, folder, design, chain):
         os.remove(netlist)
     environment = dict(os.environ, SCAN_DB=database, SCAN_NETLIST=netlist, SCAN_CHAIN=str(chain))
     log = os.path.join(folder, f"{design}_broken.log")
-    script = os.path.join(ROOT, "tests", "faults", "scan_chain_skip.tcl")
+    script = os.path.join(ROOT, "tests", "cases", "faults", "scan_chain_skip.tcl")
     run(["openroad", "-exit", "-no_init", "-threads", "1", script], log, "chain break", environment)
     with open(log) as stream:
         for line in stream:
