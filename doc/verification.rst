@@ -88,6 +88,9 @@ script line                        action of the testbench
 ``FR <n>``                         ``fabric_rst_n`` low for n ``fabric_clk`` cycles, then high
 ``E``                              hold ``adc_valid`` low, wait for the last outputs, check
                                    the last epoch
+``S <112 hex digits>``             present the word with ``adc_valid`` low and ``scan_en`` at 1
+                                   in the next cycle, so that it enters the tiles at that edge
+                                   without an advance
 =================================  ==========================================================
 
 ``expect.txt`` holds ``D <32 hex digits>`` lines, the expected ``dec_data``
@@ -148,7 +151,18 @@ random_samples  1500   uniform random samples under random frozen taps with samp
 ties            3902   every sample value through the slicer with adaptation frozen, then
                        trellis windows that the model decides within a margin of 15 of a
                        tie between two predecessors, in every tile but the two end ones
+scan_gates      160    three stretches of ``scan_en`` at 1 (30, 1 and 2 edges) with the
+                       pipeline full, ``dec_data`` checked at every such edge, each
+                       followed by both resets, the register file's reset values and a
+                       snapshot
 ==============  =====  ==================================================================
+
+In the expect file of ``scan_gates``, ``S <32 hex digits>`` lines give
+``dec_data`` after each edge with ``scan_en`` at 1, in order, and
+``dec_valid`` must stay 0 at those edges. The case runs on the RTL only: in
+a netlist ``scan_en`` also shifts the scan chains. It is listed as an extra
+bench of the top's sign-off configuration, which counts for the bench and
+mutants checks but not for gate-level simulation, and not at a release.
 
 The generator checks its own cases as it writes them. ``saturate`` fails
 to generate unless every limit is reached, and no case can place a command
@@ -301,9 +315,11 @@ At the top ``ties`` caught the slicer rounding constant (16 changed to 17,
 so a fraction of 17 rounds down) in tile 2, and two compare-tree terms of
 the add-compare-select in tiles 6 and 12. At tile level it caught three
 compare-tree terms of the add-compare-select that no other run caught, and
-one more tile mutant was proved equivalent and replaced. The top stays
-below its 85 % bar, because no legal input reveals its five other
-survivors:
+one more tile mutant was proved equivalent and replaced. With ``scan_gates`` the top catches 26 of 30 (86.7 %, control logic 17 of
+20): it caught survivor 14, which held one clock gate's scan enable off, at
+the first edge of its 30-edge stretch of ``scan_en``. By the design's own
+bench alone, which is what counts at a release, the top stays at 25 of 30.
+No legal input reveals the four other survivors:
 
 * Survivor 2 changes the step-1 compare of state 1 only where d1 ≥ d0 and
   d3 < d2. The four targets of one state increase with the previous
@@ -312,8 +328,6 @@ survivors:
   tree, but that row only holds bits 0 to 10, so the term is always 0.
 * Survivors 9 and 104 hold the error counter's clock gate enable on, and
   the counter's own enable keeps its value.
-* Survivor 14 holds one clock gate's scan enable off, and ``scan_en`` is 0
-  in functional mode.
 * Survivor 18 removes the fabric reset of the acknowledge synchronizer.
   Its output then follows the acknowledge, which has fallen before a fabric
   reset of the specified length ends.

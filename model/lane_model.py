@@ -350,3 +350,15 @@ class Lane:
         self.tap_accumulator, self.alpha_accumulator, self.error_count = tap_accumulator, alpha_accumulator, error_count
         self.fill = min(self.fill + 1, FILL_MAX)
         return output
+
+    # SCAN EDGE
+    def scan_edge(self, word):
+        """One edge with scan_en at 1 and no advance; return the word in out_q, shown without dec_valid."""
+        # Every clock gate is open, so the pipeline registers load as at an advance and fill counts, while the
+        # accumulators and the error counter change only at an advance. Only a full pipeline is scanned here,
+        # where the fill gating makes no difference.
+        assert self.fill == FILL_MAX
+        held = self.tap_accumulator, self.alpha_accumulator, self.error_count
+        self.advance(word)
+        self.tap_accumulator, self.alpha_accumulator, self.error_count = held
+        return self.out_q

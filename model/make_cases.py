@@ -57,11 +57,13 @@ class Case:
         self.lane = Lane()
         self.script = []
         self.expect = []
+        self.epoch_lines = []
         self.epoch_outputs = []
         self.epoch_words = 0
         self.total_words = 0
         self.valid_low = True
         self.settling = False
+        self.scanned = set()
         self.fabric_reset_registers()
 
     # FABRIC REGISTER FILE
@@ -103,6 +105,7 @@ class Case:
         return None
 
     def write_response(self, address, data):
+        assert not self.scanned, f"{self.name}: transfer before both resets after a scan stretch"
         if address & 3 or self.register_value(address) is None:
             return 1
         if address == CTRL:
@@ -143,12 +146,14 @@ class Case:
     # SCRIPT COMMANDS
     def word(self, samples):
         assert not (self.cmd_busy or self.snap_busy), f"{self.name}: word while a command is in flight"
+        assert not self.scanned, f"{self.name}: word before both resets after a scan stretch"
         samples = np.asarray(samples)
         assert samples.shape == (WORD_SAMPLES,) and samples.min() >= SAMPLE_MIN and samples.max() <= SAMPLE_MAX
         self.script.append(f"W {pack_samples(samples):0112x}")
         output = self.lane.advance(samples)
         if output is not None:
             self.epoch_outputs.append(output)
+            self.epoch_lines.append(f"D {output:032x}")
         self.epoch_words += 1
         self.total_words += 1
         self.valid_low = False
@@ -158,6 +163,15 @@ class Case:
     def words(self, block):
         for samples in block:
             self.word(samples)
+
+    def scan(self, block):
+        # Each word goes to adc_data with adc_valid low, and scan_en is 1 at the next edge.
+        assert not (self.cmd_busy or self.snap_busy or self.settling), f"{self.name}: scan with a command in flight"
+        for samples in block:
+            self.script.append(f"S {pack_samples(samples):0112x}")
+            self.epoch_lines.append(f"S {self.lane.scan_edge(samples):032x}")
+        self.valid_low = True
+        self.scanned = {"lane", "fabric"}
 
     def gap(self, cycles):
         self.script.append(f"G {cycles}")
@@ -176,6 +190,7 @@ class Case:
         return expected
 
     def read(self, address, mask=ALL):
+        assert not self.scanned, f"{self.name}: transfer before both resets after a scan stretch"
         value = self.register_value(address)
         if address & 3 or value is None:
             self.script.append(f"AR {address:03x} 00000000 00000000 1")
@@ -235,10 +250,10 @@ class Case:
         # Words taken at the first two edges after lane_rst_n falls push out two more outputs.
         extra = copy.deepcopy(self.lane)
         late = [extra.advance(np.zeros(WORD_SAMPLES, dtype=np.int64)) for _ in range(late_words)]
-        outputs = self.epoch_outputs + [output for output in late if output is not None]
         assert len(self.epoch_outputs) == max(0, self.epoch_words - 21)
-        self.expect += [f"D {output:032x}" for output in outputs]
+        self.expect += self.epoch_lines + [f"D {output:032x}" for output in late if output is not None]
         self.expect.append(f"R {len(self.epoch_outputs)}")
+        self.epoch_lines = []
         self.epoch_outputs = []
         self.epoch_words = 0
 
@@ -247,6 +262,7 @@ class Case:
         self.script.append(f"LR {cycles}")
         self.close_epoch(2)
         self.lane.lane_reset()
+        self.scanned.discard("lane")
         self.settling = True
         self.settled_cycles = 0
 
@@ -254,6 +270,7 @@ class Case:
         assert not (self.cmd_busy or self.snap_busy), f"{self.name}: fabric reset with a command in flight"
         self.script.append(f"FR {cycles}")
         self.fabric_reset_registers()
+        self.scanned.discard("fabric")
 
     def end(self, path=CASES_PATH):
         self.script.append("E")
@@ -675,7 +692,38 @@ def ties():
     return case
 
 
-CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_samples, ties]
+def scan_gates():
+    case = Case("scan_gates")
+    channel = Channel(1111, SHORT_REACH, noise=0.7)
+
+    # Stretches of scan_en with the pipeline full, each followed by both resets. The same stimulus with
+    # scan_en at 0 would leave dec_data held.
+    for length in [30, 1, 2]:
+        case.words(channel.words(40))
+        held = case.lane.out_q
+        case.scan(channel.words(length))
+        shown = [int(line[2:], 16) for line in case.epoch_lines[-length:]]
+        assert any(value != held for value in shown), "scan_gates: dec_data held over a stretch"
+        if length > STAGE["DEC"]:
+            fields = np.array([[value >> (8 * tile) & 0xFF for tile in range(NUM_TILES)] for value in shown])
+            assert (fields != fields[0]).any(axis=0).all(), "scan_gates: a tile's output held over the stretch"
+
+        # both resets, since the register file and fill now hold no state that words and writes explain
+        case.gap(4)
+        case.lane_reset()
+        case.fabric_reset()
+        case.gap(SETTLE_CYCLES)
+        case.check_registers()
+        case.check_snapshot()
+
+    case.words(channel.words(40))
+    case.gap(8)
+    case.check_snapshot()
+    return case
+
+
+CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_samples, ties,
+         scan_gates]
 
 README = """\
 Test cases
@@ -715,6 +763,7 @@ PURPOSE = {
     "both_reset": "both resets together after adaptation, then traffic from the reset values",
     "random_samples": "uniform random samples with random frozen taps and with small adapting taps, for every slicer and compare outcome",
     "ties": "every FFE output value at every position with frozen targets, trellis windows that turn on one compare",
+    "scan_gates": "scan_en stretches in traffic, where every clock gate loads and dec_data moves without dec_valid, then both resets",
 }
 
 

@@ -242,7 +242,7 @@ def test_generated_cases_parse(tmp_path):
     committed = make_cases.CASES_PATH
     patterns = {"W": r"W [0-9a-f]{112}", "G": r"G [1-9][0-9]*", "AW": r"AW [0-9a-f]{3} [0-9a-f]{8} [01]",
                 "AR": r"AR [0-9a-f]{3} [0-9a-f]{8} [0-9a-f]{8} [01]", "WB": r"WB", "LR": r"LR [1-9][0-9]*",
-                "FR": r"FR [1-9][0-9]*", "E": r"E"}
+                "FR": r"FR [1-9][0-9]*", "S": r"S [0-9a-f]{112}", "E": r"E"}
     for make in make_cases.CASES:
         name = make.__name__
         script, expect = read_case(tmp_path / name)
@@ -255,7 +255,7 @@ def test_generated_cases_parse(tmp_path):
             if kind == "W":
                 words += 1
                 pausing = False
-            elif kind in ("G", "WB"):
+            elif kind in ("G", "WB", "S"):
                 pausing = True
             elif kind == "AW" and line.startswith("AW 008"):
                 assert pausing, f"{name}: command right after a word"
@@ -267,10 +267,13 @@ def test_generated_cases_parse(tmp_path):
             if line.startswith("R "):
                 blocks.append((len(lines), int(line[2:])))
                 lines = []
+            elif line.startswith("S "):
+                assert re.fullmatch(r"S [0-9a-f]{32}", line), line
             else:
                 assert re.fullmatch(r"D [0-9a-f]{32}", line), line
                 lines.append(line)
         assert not lines
+        assert sum(line.startswith("S ") for line in script) == sum(line.startswith("S ") for line in expect), name
         assert blocks == [(max(0, n + late - 21), max(0, n - 21)) for n, late in epochs], name
 
 
@@ -278,6 +281,7 @@ def replay(folder):
     script, expect = read_case(folder)
     lane = Lane()
     epochs = [[]]
+    scans = []
     registers = {}
     snapshot = pending = None
     for line in script:
@@ -286,6 +290,8 @@ def replay(folder):
             output = lane.advance(unpack_samples(int(fields[0], 16)))
             if output is not None:
                 epochs[-1].append(output)
+        elif kind == "S":
+            scans.append(lane.scan_edge(unpack_samples(int(fields[0], 16))))
         elif kind == "AW" and fields[2] == "0":
             registers[int(fields[0], 16)] = int(fields[1], 16)
             if fields[0] == "008":
@@ -321,9 +327,10 @@ def replay(folder):
     for line in expect:
         if line.startswith("D "):
             expected[-1].append(int(line[2:], 16))
-        else:
+        elif line.startswith("R "):
             expected.append([])
     assert epochs == expected[:-1]
+    assert scans == [int(line[2:], 16) for line in expect if line.startswith("S ")]
 
 
 @pytest.mark.parametrize("name", [make.__name__ for make in make_cases.CASES])

@@ -29,6 +29,16 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
 
+# RTL BENCH OF THE CLOCK GATES' TEST ENABLE
+# With scan_en at 1 every clock gate of the RTL is open. In a netlist the
+# same port also shifts the scan chains, so this run cannot pass on the
+# netlists and stands beside the design's bench, for the bench and mutants
+# checks only.
+[[extra_bench]]
+top = "mlse_lane_tb"
+files = ["tb/mlse_lane_tb.sv"]
+plusargs = ["+test=scan_gates"]
+
 [[macro]]
 name = "mlse_tile"
 lef = "build/mlse_tile/mlse_tile.lef"
