@@ -306,3 +306,39 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 0 (``signoff run --only routing`` passes)
      - die 534.5 x 277.3 µm
      - top routing
+   * - top trial: slew repair after the timing repairs, incremental global route
+     - global route, stopped on ``GRT-0116``
+     - +5.7 (estimate, before the added repair)
+     - 0
+     - -1.8 ps (estimate)
+     - congested
+     - not reached
+     - die 534.5 x 277.3 µm
+     - closure
+   * - top trial: the same with whole global routes after each repair
+     - global route
+     - -75.8 (estimate)
+     - -327.3
+     - -8.6 ps (estimate)
+     - 0
+     - not reached
+     - die 534.5 x 277.3 µm
+     - closure
+   * - top trials: rows in the fabric channel (four variants, 6 threads, scratch)
+     - placement or clock tree, stopped on ``DPL-0036``, ``PSM-0069``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - die 534.5 x 277.3 µm
+     - closure
+   * - top, sixth run: tile views with input limits, M2 strips at the tile edges, tile clock pin buffers, far leaf groups placed ahead (committed)
+     - GDS, whole ``signoff run``: ``SIGNOFF PASS``
+     - +7.0 (sign-off, 58 cells to SLVT)
+     - 0
+     - +0.3 ps at FF (sign-off)
+     - 0
+     - 0 router violations from the route stage on; deck passes
+     - die 534.5 x 277.3 µm, 2,496 µm² of top cells
+     - closure
