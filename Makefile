@@ -211,12 +211,15 @@ signoff: signoff-lane
 	$(MAKE) own-checks
 
 # The project's own checks on the final databases, each with its fault.
+# Every check runs even after a miss, and the target fails at the end.
 own-checks:
-	$(MAKE) scan-flush SCAN_LANE_REQUIRED=1
-	$(MAKE) scan-flush-fault
-	$(MAKE) -j 3 reports
-	$(MAKE) -j 3 reports-fault
-	$(MAKE) check-floorplan check-floorplan-fault xcheck xcheck-fault
+	@status=0; \
+	$(MAKE) scan-flush SCAN_LANE_REQUIRED=1 || status=1; \
+	$(MAKE) scan-flush-fault || status=1; \
+	$(MAKE) -k -j 3 reports || status=1; \
+	$(MAKE) -k -j 3 reports-fault || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-fault xcheck xcheck-fault handoff-fault || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # Both levels as integration takes them, each in a folder of its own with a
