@@ -191,3 +191,130 @@ Second review
        stage that they read.
      - Bench ``lane_reset``: first output words after mid-traffic resets.
        Outcome: passed.
+
+Review of the sixth top run
+---------------------------
+
+The floorplan and clock changes of the sixth top run were reviewed by
+reading, after the run, against the specification (Clock tree, Floorplan,
+Timing budgets), the interface and the locked limits. Outcomes are that
+run's figures from sign-off, the flat timing and the clock latency report
+on its databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, outcome
+   * - DR20
+     - With a buffer in front of each tile clock pin, the tile pins arrive
+       304.5 to 319.3 ps after the block pin at SS, against 270 ps for that
+       part of the tree (specification, Clock tree). On the fifth top run
+       they arrived at 286.7 to 307.6 ps. The total holds only because the
+       tiles' own trees take about 214 ps of their 290 ps.
+     - moderate
+     - None. The split of the 590 ps is not redone, and the insertion rests
+       on the short tile trees.
+     - Sixth top run, clock latency report at SS: insertion 548.8 ps
+       against 590, met. No check judges the 270 ps line. Open, listed in
+       the README's open items.
+   * - DR21
+     - The tile was signed off with a ``BUFx4_ASAP7_75t_L`` on its clock
+       pin (28.7 ps at the pin and 30.6 ps at its first buffer at SS). On
+       the fifth top run the quarter branches delivered 56.9 to 83.7 ps at
+       that buffer, and the top's sign-off passed, since its clock slew item
+       reads the 1,730 top flop clock pins and the views gave ``lane_clk``
+       no limit (now the 320 ps of every input).
+     - moderate
+     - A ``BUFx8`` SLVT 1.5 µm into the spine in front of each tile clock
+       pin, driven by the quarter branch.
+     - Sixth top run, clock latency report: 21.8 to 22.7 ps at SS, at
+       least 7.9 ps under the tile's model at SS and 1.2 ps at FF.
+       Outcome: met. The report prints the difference without a limit, so
+       only the 60 ps clock slew target at TT would catch a slower edge.
+   * - DR22
+     - Top flops against tile flops have 30 ps of the 100 ps skew
+       (specification, Clock tree). At SS ten top flops stand more than
+       30 ps from the tile flops' mean of 516.2 ps:
+       ``u_input.valid_west_reg`` at 481.7 ps (-34.5) and three more early,
+       and the six registers behind the west input gate's far group buffer
+       (``u_input.fill``, ``filled_taps_reg``) at 546.8 to 548.8 ps (+30.7
+       to +32.6), which also set the insertion.
+     - minor
+     - None. The latency report prints each top flop's offset but holds it
+       to no limit.
+     - Sixth top run, clock latency report at SS: skew 67.1 ps against
+       100, met. The 30 ps line is missed by up to 4.5 ps and judged by no
+       check. Open.
+   * - DR23
+     - Hold at FF keeps 0.3 ps on the LMS scan hop from
+       ``u_lms.gen_group[3].tap_q[44]_reg`` to
+       ``u_lms.gen_tap_acc[2].tap_acc[3]_reg/SI``, in both modes. The global
+       route's hold repair gave up at that endpoint (``RSZ-0064``) and the
+       stage ended at -1.8 ps on its estimate. No later stage repairs hold,
+       so a shift of a few ps between two LMS branches on a later layout
+       fails it. Paths between tiles and top keep more margin.
+     - moderate
+     - None. Open.
+     - Sixth top run, sign-off slack: hold +0.3 ps at FF in both modes,
+       passed. Flat hold at FF: tile to top +14.0 ps, top to tile
+       +65.2 ps, tile to tile +115.5 ps, passed. Listed in the README's
+       open items.
+   * - DR24
+     - The tile views' input limits do not carry the tile's constraints.
+       OpenSTA checks capacitance limits at output pins only, so the
+       184.32 fF ``max_capacitance`` on each tile input is never compared,
+       and a limit on the pin's load would not bound the driver that the
+       constraints assume (``BUFx4_ASAP7_75t_L``). The 320 ps
+       ``max_transition`` applies at the pin, while the tile's own input
+       wire still lies ahead of its first cell. The views' input and clock
+       arcs are scalar and made without a driving cell, so the top's
+       sign-off timing does not see an input's slew. The 320 ps is the
+       first library's ``default_max_transition`` in reading order (the
+       SIMPLE libraries give 4000 ps).
+     - minor
+     - None for the views. The flat timing reads the tile netlists, holds
+       every pin of both levels to its Liberty limit and times the real
+       slews.
+     - Sixth top run, sign-off electrical: worst slew 304.9 ps against 320,
+       passed. Flat timing at SS: no pin over its limit, top to tile setup
+       +39.9 ps, passed. The capacitance limit is not covered. Open.
+   * - DR25
+     - A far group's buffer point is tested against the tiles' outlines
+       only. A point in a 2 µm channel, in a halo or between a tile and the
+       die edge has no row within the legaliser's reach of 27 µm. A driver
+       in the spine at (200, 138) µm and a group in the west strip at
+       (4, 40) µm give (72.6, 74.3) µm, in the channel between tiles 15 and
+       14, 54 µm from the spine rows. Where all three candidate points fall
+       on tiles, the buffer goes to the group's middle unchecked.
+     - minor
+     - None. On this layout only the west input gate's two far groups
+       qualified, and their ``BUFx8`` buffers stand in the spine 65 % of
+       the way, at (161.1, 142.6) and (157.1, 141.2) µm.
+     - Sixth top run, routed database: both buffers on spine rows, passed.
+       The buffer of ``u_input.fill`` and ``filled_taps_reg`` reads 60.9 ps
+       at its input at TT, one of the 12 pins of the pending row
+       ``report-latency-TT``. No check covers the placement
+       rule. Open.
+   * - DR26
+     - With nothing to mend, the drv stage keeps the routed layout and
+       copies the route stage's marker report as its own. That report is
+       current, since the route stage writes it on every run (empty with no
+       markers). The stage's antenna report is not written on that path,
+       so an earlier run's stays beside the new database.
+     - minor
+     - None. No stage reads the antenna report.
+     - Not covered: the path has not run, since the sixth run's drv stage
+       placed 11 relays and upsized 2 drivers. Open.
+
+No failing case was found for the M2 strips or for the scan-mode clocking.
+The tiles' signal pins are on M4 at their side edges and on M5 at the
+spine edge, the nearest rows' rails stand about 0.3 µm or more from the
+strips, and the sixth run's route ended without violations, with routing,
+DRC and IR drop passing in sign-off. The new clock buffers serve both
+modes alike, and the flat shift sessions time all 62,466 scan hops (setup
++366.7 ps at SS, hold +0.3 ps at FF).

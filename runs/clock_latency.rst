@@ -103,11 +103,11 @@ databases of the fifth run, not from a register set that changed. The
 table did not say which files it had read beyond their paths, so the mix
 did not show. It now carries each input's md5.
 
-Results on the current layout
------------------------------
+Results on the fifth run's layout
+---------------------------------
 
-The current netlists and SPEFs (top netlist md5 ``6d19364a``), ``make -j 3
-report-latency``, then ``make report-latency-fault``:
+The fifth top run after its reroute stage (top netlist md5 ``6d19364a``),
+``make -j 3 report-latency``, then ``make report-latency-fault``:
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,58 @@ the trunk's first quarter branch. The flat timing reads the tiles with the
 delivered edge. The tile clock pins arrive 287 to 308 ps after the block
 pin at SS, over the specification's 270 ps for that part of the tree,
 which the tiles' own trees (at most 224 ps from pin to flop) make up.
+
+Results on the sixth run's layout
+---------------------------------
+
+The sixth top run (closure record), with a buffer in front of each tile
+clock pin, ``make -k -j 2 reports`` after its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``lane_clk`` insertion, tiles included (590 at SS)
+     - 548.8 ps
+     - 447.1 ps
+     - 392.2 ps
+   * - skew over both levels (100 at SS)
+     - 67.1 ps
+     - 57.1 ps
+     - 51.3 ps
+   * - tile clock pins, arrival
+     - 304.5 to 319.3 ps
+     - 253.2 to 266.6 ps
+     - 226.3 to 238.7 ps
+   * - tile clock pins, transition at the first buffer
+     - 21.8 to 22.7 ps
+     - 17.8 to 18.6 ps
+     - 16.5 to 17.3 ps
+   * - top port registers, ``lane_clk`` (50)
+     - 34.5 ps
+     - 25.0 ps
+     - 20.4 ps
+   * - tile port registers (50)
+     - 9.9 ps
+     - 7.3 ps
+     - 5.6 ps
+   * - ``fabric_clk`` insertion and skew
+     - 242.8 and 43.5 ps
+     - 185.0 and 34.7 ps
+     - 153.2 and 30.0 ps
+   * - top port registers, ``fabric_clk`` (50)
+     - 22.5 ps
+     - 17.3 ps
+     - 15.2 ps
+   * - clock slew at every clock pin (60 at TT)
+     - 98.4 ps, 15 pins over 60
+     - 80.5 ps, 12 pins over, MISS
+     - 72.6 ps, 11 pins over 60
+
+The tiles now receive a faster edge than their driver model (7.9 ps less
+at SS). Their pins arrive 304.5 to 319.3 ps after the block pin at SS, 12
+ps later than before and further over the specification's 270 ps for that
+part of the tree; the insertion stays within 590 ps.

@@ -128,6 +128,15 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
   is timed by no check, since both modes hold `scan_en` constant; the
   integration notes give the measured figures and ask for stopped clocks
   around a change.
+* Findings of the review of the sixth run (design review DR20 to DR26)
+  that stay open: ten top flops lie more than 30 ps from the tile flops'
+  mean at SS (the specification's line for top flops against tile flops;
+  no check judges it, the skew of 67.1 ps passes); the tile views' input
+  `max_capacitance` is carried for integration but OpenSTA checks
+  capacitance only at drivers; the far leaf group placement avoids the
+  tiles but not the row-less channels; the drv stage's path for an
+  unchanged layout leaves an older antenna report in place and has not
+  run yet.
 * The adaptation's limits found by the model (design review DR13, DR14).
 * The OpenROAD GUI writes no image on this machine without a display, so
   the routed picture comes from the GDS through KLayout (`flow/picture.py`)
