@@ -6,15 +6,21 @@ block with sixteen ``mlse_tile`` instances inside. The switch places it 144
 times, once for each lane. Port behaviour and registers are in the
 interface description, and the function in the specification.
 
-The block is not signed off as a whole. Figures come from the current
-databases in ``build/``: the tile's fourth routed run, which reads ``SIGNOFF
-PASS`` (tile routing record, Fourth run), and the top's fifth run through
-its drv, reroute, eco and finish stages, whose whole sign-off run reads
-``SIGNOFF OPEN`` on mutants alone (top routing record, Sign-off after the
-reroute stage). The project's own reports on those databases are in the same
-record under Own checks after the reroute stage. Each figure below names its
-source. The release run will replace them, and the lane's LEF and Liberty
-views from ``make handoff`` are not in the current build yet.
+Figures come from the current databases in ``build/``. Both levels read
+``SIGNOFF PASS`` in whole sign-off runs: the tile on its fourth routed run
+(tile routing record, Fourth run), whose sign-off was repeated on commit
+0e8f5c5 with the same figures, and the top on its sixth run (closure record,
+Sign-off of the sixth run). The block is still not signed off as a whole.
+The project's own clock latency report misses its clock slew limit at TT,
+and no clean ``make signoff`` from one commit has been run (closure record,
+Own checks and Not run). Each figure below names its source, and the
+release run will replace them.
+
+``make handoff`` has written the views of both levels from these databases.
+The lane's are in ``build/handoff/mlse_lane``: GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF, the SDC of the functional and the shift mode, the
+clock latency tables, and a ``MANIFEST`` with each file's size and SHA-256.
+The tile's are beside them in ``build/handoff/mlse_tile``.
 
 Outline and pins
 ----------------
@@ -37,8 +43,10 @@ supply layers             M8 and M9 mesh over the whole outline
 ========================  =====================================================
 
 Every layer up to M9 is in use over the whole outline, so the chip routes
-nothing across the block. Pins were read from ``build/mlse_lane/final.odb``
-and are set by ``flow/pins.tcl`` with the pitches of
+nothing across the block (the LEF obstructs M1 to M9 over it). Pins were
+read from the lane's LEF, ``build/handoff/mlse_lane/mlse_lane.lef``, which
+is written from ``build/mlse_lane/final.odb``, and the tile positions from
+``build/mlse_lane/final.def``. The pins are set by ``flow/pins.tcl`` with the pitches of
 ``flow/config/mlse_lane_floorplan.tcl``:
 
 =====  =====  ===========================================  ==========================  ========
@@ -54,7 +62,9 @@ south  M7     ``scan_in`` (17), ``scan_out`` (17),         x = 38.800 to 499.472
 =====  =====  ===========================================  ==========================  ========
 
 Side pins are 0.150 x 0.024 µm on M4 and cap pins 0.032 x 0.150 µm on M7,
-each touching the die edge.
+each touching the die edge. The LEF gives every signal pin ``USE SIGNAL``,
+the two clock pins included, and the Liberty views mark ``lane_clk`` and
+``fabric_clk`` as clocks.
 
 * ``lane_clk`` is at y = 138.636 µm on the west edge, the spine's centre,
   with ``adc_valid`` one pitch below and ``lane_rst_n`` one pitch above.
@@ -111,8 +121,8 @@ since their drops add, and each share is a sign-off limit of its level:
 level       share  measured                              run
 ==========  =====  ====================================  ======================================
 tile        0.5 %  0.092 % (0.65 mV) at 27.8 mW          tile's fourth routed run, sign-off
-top         2.5 %  ``VDD`` 1.075 %, ``VSS`` 1.474 %      top sign-off after the reroute stage
-                   (10.3 mV)
+top         2.5 %  ``VDD`` 1.075 % (7.5 mV),             sixth top run, sign-off
+                   ``VSS`` 1.474 % (10.3 mV)
 ==========  =====  ====================================  ======================================
 
 The top's figure is taken with each tile's current fed into its M5 pins, so
@@ -122,17 +132,19 @@ Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's power check uses the TT Liberty and the activity of the bench's
-``workload`` run (2,101 ns):
+``workload`` run (2,101 ns). The top's run counts each tile at the 27.83 mW
+of the tile's own run, and its split is taken from the figures of its
+report (``build/signoff/mlse_lane/report.json``):
 
 =============================  ==========  ======================================
 part                           power       run
 =============================  ==========  ======================================
 one tile                       27.8 mW     tile's fourth routed run, sign-off
-sixteen tiles                  445.3 mW    top sign-off after the reroute stage
-top's own cells                19.5 mW     the same (3.5 mW of it in the clock
+sixteen tiles                  445.3 mW    sixth top run, sign-off
+top's own cells                20.2 mW     the same (3.7 mW of it in the clock
                                            tree, 0.05 mW leakage)
-lane                           464.7 mW    the same
-144 lanes                      66.9 W      the lane's figure times 144
+lane                           465.5 mW    the same
+144 lanes                      67.0 W      the lane's figure times 144
 =============================  ==========  ======================================
 
 Vt mix
@@ -140,15 +152,18 @@ Vt mix
 
 SLVT is held to 32 % of the cells at each level for the lane leakage
 budget, and LVT is the main flavour. Counts are of the final netlists
-(``flow/vt_share.tcl``, and the layout figures of ``make reports`` on the
-same databases), without tap, filler and decap cells:
+(``flow/vt_share.tcl`` on ``build/mlse_tile/final.v`` and
+``build/mlse_lane/final.v``), without tap, filler and decap cells. The
+layout figures of ``make report-layout`` on the same databases
+(``build/reports/layout_figures.log``) give the same shares, 11.1 % for the
+tile and 5.8 % of 16,560 cells for the top:
 
 =========================  ================  ===============  ============  ========
 netlist                    LVT               SLVT             RVT           cells
 =========================  ================  ===============  ============  ========
 tile                       32,681 (88.8 %)   4,082 (11.1 %)   37 (0.1 %)    36,800
-top's own cells            15,014 (93.6 %)   1,008 (6.3 %)    25 (0.2 %)    16,047
-lane, sixteen tiles        537,910 (88.9 %)  66,320 (11.0 %)  617 (0.1 %)   604,847
+top's own cells            15,575 (94.1 %)   960 (5.8 %)      25 (0.2 %)    16,560
+lane, sixteen tiles        538,471 (89.0 %)  66,272 (10.9 %)  617 (0.1 %)   605,360
 =========================  ================  ===============  ============  ========
 
 The RVT cells are the clock gates, which the ``mlse_clock_gate`` wrapper
@@ -166,51 +181,82 @@ mode both run at 100 MHz.
 Latency
 ~~~~~~~
 
-The table gives arrivals after the rising edge at the block's clock pin,
-which the constraints' driving cell drives, with propagated clocks and
-without derates. It comes from the flat latency report of ``make reports``
-on the top's fifth run after its reroute stage
-(``build/reports/clock_latency``, top routing record, Own checks after the
-reroute stage). The report is being reworked, and the release run's report
-will replace these figures.
+The table gives arrivals after the rising edge at the input of the driving
+cell that the constraints put on the block's clock pin, with propagated
+clocks and without derates. It comes from the clock latency report
+(``make report-latency``, run again by ``make handoff``) on the sixth run's
+databases, ``build/reports/clock_latency/SS.txt``, ``TT.txt`` and ``FF.txt``,
+which the hand-off copies to ``build/handoff/mlse_lane/clock_latency``
+(closure record, Own checks). The tables' format is described in the clock
+latency report record. A tile clock pin's arrival is read at the tile's
+first clock buffer, less the tile's own wire to it (3.9 ps at SS), so it
+excludes the tile's own tree. A flop's arrival includes it.
 
-=====================================  =======================  =======================  =======================
-figure (ps)                            SS                       TT                       FF
-=====================================  =======================  =======================  =======================
-tile clock pins, first clock cell      290.6 to 311.6           244.5 to 264.6           220.8 to 240.3
-``lane_clk`` flops, both levels        472.1, mean 507.5,       381.5, mean 410.5,       331.4, mean 358.4,
-                                       531.9                    432.0                    379.9
-tile flops, mean of each tile          498.0 to 521.9           401.5 to 424.1           349.8 to 371.5
-top's ``lane_clk`` flops (1,460)       472.1, mean 502.7,       381.5, mean 405.2,       331.4, mean 352.7,
-                                       524.3                    427.0                    374.6
-``fabric_clk`` flops (270)             201.2, mean 220.3,       152.0, mean 166.9,       125.1, mean 137.9,
-                                       236.7                    180.3                    149.3
-``lane_clk`` skew, both levels         59.8                     50.6                     48.6
-port registers, offset from mean       30.3                     23.7                     21.4
-worst clock slew                       102.8                    84.8                     79.4
-=====================================  =======================  =======================  =======================
+=======================================  ===================  ===================  ===================
+figure (ps)                              SS                   TT                   FF
+=======================================  ===================  ===================  ===================
+tile clock pins, arrival                 304.5 to 319.3       253.2 to 266.6       226.3 to 238.7
+tile clock pins, transition              21.8 to 22.7         17.8 to 18.6         16.5 to 17.3
+``lane_clk`` insertion, latest flop      548.8                447.1                392.2
+``lane_clk`` earliest flop               481.7                390.0                341.0
+``lane_clk`` skew, both levels           67.1                 57.1                 51.3
+tile flops, mean of each tile            508.2 to 523.2       408.3 to 421.8       354.6 to 367.2
+top's ``lane_clk`` flops (1,460), mean   516.2                415.0                360.4
+``fabric_clk`` insertion (270 flops)     242.8                185.0                153.2
+``fabric_clk`` earliest flop             199.3                150.3                123.2
+``fabric_clk`` skew                      43.5                 34.7                 30.0
+``fabric_clk`` flops, mean               221.8                167.6                138.0
+port registers from their level's mean:
+top on ``lane_clk`` (600)                34.5                 25.0                 20.4
+top on ``fabric_clk`` (192)              22.5                 17.3                 15.2
+each tile (311)                          9.9                  7.3                  5.6
+worst clock slew                         98.4                 80.5                 72.6
+clock pins over 60 ps (of 97,016)        15                   12                   11
+=======================================  ===================  ===================  ===================
+
+The earliest and the latest ``lane_clk`` flop are both top flops
+(``u_input.valid_west_reg`` and ``filled_taps_reg``), and every tile flop
+lies between them. Each tile receives a faster edge at its first buffer
+than the driver model that it was signed off with (30.6, 22.3 and 18.5 ps
+at SS, TT and FF). At SS the tile clock pins arrive later than the 270 ps
+that the specification gives that part of the tree (specification, Clock
+tree), and the tiles' own trees, about 210 ps against their 290 ps, keep
+the insertion within 590 ps.
 
 The limits are an insertion of 590 ps and a skew of 100 ps at SS, port
 registers within 50 ps of their level's mean at every corner, and 60 ps of
-clock slew at TT. The slew limit is missed at 23 clock pins, 84.8 ps at the
-fabric clock's root buffer, which the ``fabric_clk`` pin feeds over 130 µm
-of wire across the north tiles (README, Open items). Sign-off, which reads
-the flops' clock pins, passes at 56.6 ps, and reads the port registers
-28.7, 23.1 and 21.2 ps from their mean at SS, TT and FF.
+clock slew at TT. The slew limit is missed at 12 clock pins (README, Open
+items). The fabric clock's root buffer and its delay buffer read 80.5 and
+79.7 ps, because the ``fabric_clk`` pin feeds them over 127 µm of wire
+across the north tiles. Nine leaf buffers of the top's flop tree in the
+west strip read 60.4 to 65.0 ps and one far split buffer of the west input
+gate 60.9 ps. Sign-off, which reads the flops' clock pins, passes at
+50.2 ps, and reads the port registers 32.5, 23.8 and 20.6 ps from their
+mean at SS, TT and FF.
 
 Port budgets
 ~~~~~~~~~~~~
 
 Port delays count from the mean clock arrival at the top's own registers,
 not from the clock pin (``at_mean_arrival`` in ``constraints/mlse_lane.sdc``).
-The whole sign-off run after the reroute stage measured that mean at:
+Sign-off of the sixth run measured that mean at the following arrivals (the
+``port_skew/func`` items of its clocks check, in
+``build/signoff/mlse_lane/report.json``):
 
 ==============  ========  ========  ========
 clock           SS        TT        FF
 ==============  ========  ========  ========
-``lane_clk``    493.8 ps  398.6 ps  347.2 ps
-``fabric_clk``  215.8 ps  163.8 ps  135.5 ps
+``lane_clk``    507.3 ps  408.4 ps  354.9 ps
+``fabric_clk``  217.3 ps  164.5 ps  135.7 ps
 ==============  ========  ========  ========
+
+These are the reference for the budgets. The flat latency report's means of
+the top's flops (Latency) read 2 to 9 ps later, and that difference has not
+been traced. The hand-off SDC writes each port delay against one register's
+clock pin (``-reference_pin``). In the functional mode
+(``mlse_lane_func.sdc``) these are ``u_input.gen_tile_valid[5].valid_copy_reg``
+for ``lane_clk`` and ``shadow_alpha[0]_reg`` for ``fabric_clk``, and the
+shift mode's file names two other registers.
 
 The requirements balance the ADC deserializer and the FEC decoder against
 the lane's insertion. For the budgets below to hold as written, their
@@ -247,9 +293,13 @@ uncertainty, the fabric clock 75 ps and 10 ps, and 5 % OCV applies on both
 sides.
 
 Every input, clocks included, is timed as driven by a
-``BUFx4_ASAP7_75t_L``, and every output as loaded with 5 fF. A weaker or
-slower driver on ``fabric_clk`` adds to the slew miss above, and a heavier
-load on an output eats into its budget.
+``BUFx4_ASAP7_75t_L``, and every output as loaded with 5 fF. The lane's
+Liberty views give every input pin a ``max_transition`` of 320 ps (the
+kit's limit) and a ``max_capacitance`` of 184.32 fF (that buffer's output
+limit), so the chip's timing checks the slew into the lane. A weaker or
+slower driver on ``fabric_clk``, whose pin presents 21.1 fF in the TT
+Liberty, adds to the slew miss above, and a heavier load on an output eats
+into its budget.
 
 Resets
 ------
@@ -281,9 +331,9 @@ Scan
 
 The flow replaces every flop with ``SDFHx1`` and stitches the chains after
 placement. ``SDFHx1`` has only ``QN``, so each flop inverts, and no chain
-holds an inverter. The lengths are those of the scan flush on the final
-netlists (``make scan-flush``, top routing record, Own checks after the
-reroute stage), which passed on every chain:
+holds an inverter. The lengths are those of the scan flush on the sixth
+run's final netlists (``make scan-flush``, closure record, Own checks),
+which passed on all 17 chains with the same lengths as on the fifth run:
 
 ==========================  ==============  =====  ========  ==================================
 chains                      clock           flops  polarity  contents
@@ -301,8 +351,8 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 In the shift mode both clocks run at 100 MHz with ``scan_en`` held at 1
-and 4.0 ns of budget on every port. The whole sign-off run after the reroute
-stage passes it with +363.3 ps of setup at SS and +4.1 ps of hold at FF.
+and 4.0 ns of budget on every port. Sign-off of the sixth run passes it with
++366.7 ps of setup at SS and +0.3 ps of hold at FF.
 Capture edges run with ``scan_en`` at 0, which is the functional mode. No
 capture procedure or pattern set has been simulated, and the scan flush
 checks shift only.
@@ -312,42 +362,42 @@ stopped. No timing check covers the change: both sign-off modes hold
 ``scan_en`` constant, and the flow gives it a settled arrival a full period
 either side of the edge, so no timing repair has worked on its tree, only
 the slew and load repairs. Its tree was
-measured for this note on the same final netlists and SPEF with OpenSTA,
-one session for each corner (flat design as ``make reports`` reads it,
-shift-mode constraints with the case analysis on ``scan_en`` lifted and a
-zero input delay, derates removed, scratch script not kept). Arrivals are
-after a change at the input of the port's driver model, over both edges, at
-all 63,084 ``SE`` pins (62,466 scan flops and 618 clock gates):
+measured for this note on the sixth run's final netlists and SPEF with
+OpenSTA, one session for each corner on one thread (flat design as ``make
+reports`` reads it, shift-mode constraints with the case analysis on
+``scan_en`` lifted and a zero input delay, derates removed, with a scratch
+script that is not in the repository). Arrivals are after a change at the
+input of the port's driver model, over both edges, at all 63,084 ``SE``
+pins (62,466 scan flops and 618 clock gates):
 
 =============================  ===================  ===================  ===================
 loads                          SS                   TT                   FF
 =============================  ===================  ===================  ===================
-top's scan flops (1,730)       96.9 to 750.1 ps     76.4 to 622.0 ps     66.1 to 556.7 ps
-top's clock gates (26)         185.1 to 506.9 ps    153.5 to 418.6 ps    139.4 to 384.7 ps
-tiles' scan flops (60,736)     194.5 to 1,779.9 ps  152.7 to 1,517.8 ps  131.7 to 1,386.7 ps
-tiles' clock gates (592)       250.2 to 1,422.2 ps  194.8 to 1,208.5 ps  166.7 to 1,102.0 ps
+top's scan flops (1,730)       102.1 to 830.9 ps    77.1 to 693.1 ps     64.2 to 624.0 ps
+top's clock gates (26)         197.3 to 558.5 ps    157.0 to 455.1 ps    137.0 to 402.0 ps
+tiles' scan flops (60,736)     195.8 to 1,781.7 ps  149.3 to 1,504.0 ps  125.4 to 1,368.8 ps
+tiles' clock gates (592)       251.5 to 1,424.0 ps  191.5 to 1,194.7 ps  160.4 to 1,084.2 ps
 =============================  ===================  ===================  ===================
 
-The latest load at every corner is a trellis register of tile 3, reached
-through 9 buffers at the top and 15 inside the tile, and the latest edge is
-the falling one, from shift to capture. SS sets the bounds. Taking the first
-load (96.9 ps after the pin) against the latest flop's clock (531.9 ps,
-clock latency table), the change must come at least 0.44 ns after the last
-rising edge at either clock pin, plus the hold time. Taking the last load
-(1.78 ns) against the earliest flop's clock (201.2 ps, a ``fabric_clk``
-flop), the next rising edge must come at least 1.58 ns after the change,
-plus the setup time. We ask for both clocks stopped for a whole shift
-period (10 ns) on each side of a change, which covers every corner with
-room.
+The latest loads are trellis registers of tile 0 at SS and of tile 8 at TT
+and FF. The path to them passes 11 buffers at the top at SS (9 at TT and
+FF) and 15 inside the tile, and the latest edge is the falling one, from
+shift to capture. SS sets the bounds. Taking the first load (102.1 ps after
+the pin) against the latest flop's clock (548.8 ps, Latency), the change
+must come at least 0.45 ns after the last rising edge at either clock pin,
+plus the hold time. Taking the last load (1.78 ns) against the earliest
+flop's clock (199.3 ps, a ``fabric_clk`` flop), the next rising edge must
+come at least 1.58 ns after the change, plus the setup time. We ask for
+both clocks stopped for a whole shift period (10 ns) on each side of a
+change, which covers every corner with room.
 
 Open items for integration
 --------------------------
 
-* The lane's LEF and Liberty views are written by ``make handoff`` and are
-  not in the current build. Until they are, the outline and pins above come
-  from the routed database.
-* Every figure here is from the fifth top run and the fourth tile run. The
-  release run's sign-off, latency report and scan flush replace them.
-* The clock slew at TT misses at 23 clock pins (``signoff/pending``,
-  ``report-latency-TT``), and sign-off is open on top mutants (25 of 30).
+* Every figure here is from the sixth top run and the fourth tile run, and
+  the views in ``build/handoff`` are built from the same databases. The
+  release run's sign-off, latency report, scan flush and hand-off replace
+  them, once a clean ``make signoff`` from one commit has passed.
+* The clock slew at TT misses at 12 clock pins (``signoff/pending``,
+  ``report-latency-TT``).
 * The chip's own bump pattern has not been run through the drop check.
