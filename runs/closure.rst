@@ -212,10 +212,20 @@ fault target fails as expected. The clock latency report passes at SS and
 FF and misses at TT (80.5 ps at ``clkbuf_0_fabric_clk/A``, 12 pins over),
 the row ``report-latency-TT`` of ``signoff/pending``.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` on the same databases took 18.5 minutes, most of it the
+three latency sessions: ``build/handoff/mlse_tile`` with 9 files and
+``build/handoff/mlse_lane`` with 12 (GDS, LEF, Liberty at SS, TT and FF with
+input pin limits, netlist, SPEF, an SDC for each mode, the latency tables,
+``MANIFEST``). ``make handoff-fault`` fails on an empty lane Liberty as
+expected.
+
 Not run
 ~~~~~~~
 
-A clean ``make signoff`` from one commit, ``make handoff`` on a release
-run, and a whole tile run after commit 3ca4b09's testbench change. The
+A clean ``make signoff`` from one commit, ``make handoff`` after it, and a
+whole tile run after commit 3ca4b09's testbench change. The
 fabric clock's root and the west strip's leaf buffers have no fix in the
 flow.

@@ -30,6 +30,9 @@ figures do not yet come from one clean `make signoff` on one commit.
   expected. The clock latency report passes at SS and FF and misses at TT:
   80.5 ps at the fabric clock's root against 60, with 12 pins over, a row
   of `signoff/pending`.
+* `make handoff` built both levels' views, SDCs, the latency tables and
+  their manifests from these databases (`doc/integration.rst` says what
+  integration needs from them).
 
 The RTL is frozen and the outline fixed (534.492 x 277.290 µm).
 
