@@ -196,8 +196,9 @@ bumps: lane-pdn
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the tile's whole run first, since
 # the top's run reads its verdict, then the project's own checks. It takes
-# hours and runs outside CI.
-SIGNOFF_RUN := signoff run -j 8
+# hours and runs outside CI. Each level's figures go to runs/signoff.csv, to
+# be committed with the run's records.
+SIGNOFF_RUN := signoff run -j 8 --record
 
 .PHONY: bumps signoff signoff-tile signoff-lane own-checks handoff
 
