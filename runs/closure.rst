@@ -229,3 +229,52 @@ A clean ``make signoff`` from one commit, ``make handoff`` after it, and a
 whole tile run after commit 3ca4b09's testbench change. The
 fabric clock's root and the west strip's leaf buffers have no fix in the
 flow.
+
+Inner buffers of the top flop tree (trial)
+------------------------------------------
+
+Cause: the nine slow leaf buffers of the top flop tree in the west strip
+are driven by two of the tree builder's ``BUFx12`` buffers that stand side
+by side at (33.5, 141) µm in the spine, each driving eight or ten
+``BUFx8`` leaf buffers spread over 35 to 50 µm of the strip north or
+south of it (read from the sixth run's routed database). The tree builder
+left them at the tap instead of in their own half of the strip.
+
+Trial (scratch copy of the sixth run's placed database, the clock stage at
+3 threads, not in the flow): after the tree builder, every inner buffer
+whose loads are all leaf buffers (the tree builder's dummy loads aside) was
+moved 75 % of the way to the middle of its loads, its dummy loads with it,
+before the leaf splits and the balance. Five buffers moved, four of them
+in the top flop tree (up to 25 µm). Clock pin slew at SS on the first
+global route, same stage script and thread count for both:
+
+==========================================  ==========  ==========
+pin                                         as built    trial
+==========================================  ==========  ==========
+west strip leaf buffers (worst)             64.8 ps     under 55 ps
+moved buffers' inputs (worst)               not moved   69.0 ps
+``clktrunk_3/A``                            79.7 ps     91.0 ps
+``u_fabric.u_snapshot_gate.u_icg/CLK``      62.8 ps     69.2 ps
+pins over 80 ps                             2           3
+==========================================  ==========  ==========
+
+The timing repair after the global route then stopped on ``GRT-0183``
+(heap underflow in the maze router) on ``clknet_0_u_lms.gen_group_0_``'s
+net, a net the trial did not move; the same step passed as built. The
+trial clears the leaf buffers but slows a trunk repeater's input by
+11.3 ps, which at TT would put it near or over 60 ps, and it needs a cure
+for the router's stop before it can run to the end. It was not taken into
+the release run; the pending row keeps the leaf buffers.
+
+Timing views, one corner a session
+----------------------------------
+
+Sign-off's help (version 1.6d) now says to write a hardened block's timing
+view with one corner loaded per session, since with several corners the
+fast view gets the slow clock-to-output and hides hold misses at the top.
+``make tile-views`` already runs ``flow/abstract.tcl`` once per corner, and
+the lane's hand-off views are made the same way. On the sixth run's tile
+views the clock-to-output of ``scan_out`` at the smallest load reads
+306.2 ps at SS, 226.1 ps at TT and 180.7 ps at FF, so each view carries its
+own corner.
+
