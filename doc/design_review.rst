@@ -308,8 +308,13 @@ on its databases.
        so an earlier run's stays beside the new database.
      - minor
      - None. No stage reads the antenna report.
-     - Not covered: the path has not run, since the sixth run's drv stage
-       placed 11 relays and upsized 2 drivers. Open.
+     - Scratch run of the drv stage (4 threads) on the sixth run's drv
+       database as its routed input, with a planted earlier antenna
+       report: 0 relays and 0 resized cells ("the routed layout is kept"),
+       the database written unchanged in size, the marker report copied
+       empty, and the planted antenna report left in place. The finding
+       holds. Open; the fix (an antenna check on that path too) is not in
+       the release flow.
 
 No failing case was found for the M2 strips or for the scan-mode clocking.
 The tiles' signal pins are on M4 at their side edges and on M5 at the
