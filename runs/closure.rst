@@ -260,11 +260,17 @@ pins over 80 ps                             2           3
 
 The timing repair after the global route then stopped on ``GRT-0183``
 (heap underflow in the maze router) on ``clknet_0_u_lms.gen_group_0_``'s
-net, a net the trial did not move; the same step passed as built. The
-trial clears the leaf buffers but slows a trunk repeater's input by
-11.3 ps, which at TT would put it near or over 60 ps, and it needs a cure
-for the router's stop before it can run to the end. It was not taken into
-the release run; the pending row keeps the leaf buffers.
+net, a net the trial did not move; the same step passed as built.
+
+A second pass (6 threads) took the tree builder's own spacing rules off
+its 76 nets before the global route (sign-off's help names that as the
+cure for ``GRT-0183``; the trunk's own rule stayed). The repair then
+finished, but setup read -30.8 ps on the estimate (+5.7 ps as built), and
+two delay buffers in front of clock gates read 89 ps at SS (75 ps as
+built), while the moved buffers' inputs read 57 to 66 ps and
+``clktrunk_3/A`` 63.7 ps. The trial clears the leaf buffers but slows other
+clock inputs, and with the router's stop cured it loses setup. It was not
+taken into the release run; the pending row keeps the leaf buffers.
 
 Timing views, one corner a session
 ----------------------------------
