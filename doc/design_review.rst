@@ -307,14 +307,18 @@ on its databases.
        markers). The stage's antenna report is not written on that path,
        so an earlier run's stays beside the new database.
      - minor
-     - None. No stage reads the antenna report.
+     - After release 1.0: ``flow/drv_eco.tcl`` runs ``check_antennas`` on
+       the kept layout as well. No stage reads the antenna report.
      - Scratch run of the drv stage (4 threads) on the sixth run's drv
        database as its routed input, with a planted earlier antenna
        report: 0 relays and 0 resized cells ("the routed layout is kept"),
        the database written unchanged in size, the marker report copied
        empty, and the planted antenna report left in place. The finding
-       holds. Open; the fix (an antenna check on that path too) is not in
-       the release flow.
+       held. Fixed after commit 428b595 (the release run's): that path now
+       runs the antenna check and writes its report. Run again in scratch
+       with the same planted report: the layout kept, and the report
+       written new with 0 net and 0 pin violations. Closed; release 1.0's
+       flow has the old path.
 
 No failing case was found for the M2 strips or for the scan-mode clocking.
 The tiles' signal pins are on M4 at their side edges and on M5 at the

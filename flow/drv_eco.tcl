@@ -305,6 +305,7 @@ if {[dict size $cut_nets] == 0 && [llength $changed] == 0} {
   # the routing repair.
   global_route -end_incremental
   file copy -force build/$design/logs/route_drc.rpt build/$design/logs/drv_drc.rpt
+  check_antennas -report_file build/$design/logs/drv_antennas.rpt
   puts "no relay and no resized cell: the routed layout is kept"
   write_db build/$design/6_drv.odb
 } else {
