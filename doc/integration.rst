@@ -6,15 +6,16 @@ block with sixteen ``mlse_tile`` instances inside. The switch places it 144
 times, once for each lane. Port behaviour and registers are in the
 interface description, and the function in the specification.
 
-Figures come from the current databases in ``build/``. Both levels read
-``SIGNOFF PASS`` in whole sign-off runs: the tile on its fourth routed run
-(tile routing record, Fourth run), whose sign-off was repeated on commit
-0e8f5c5 with the same figures, and the top on its sixth run (closure record,
-Sign-off of the sixth run). The block is still not signed off as a whole.
-The project's own clock latency report misses its clock slew limit at TT,
-and no clean ``make signoff`` from one commit has been run (closure record,
-Own checks and Not run). Each figure below names its source, and the
-release run will replace them.
+Figures come from release 1.0 (commit 428b595, release record): one
+``make signoff`` from a clean checkout built both levels, ran both whole
+sign-off runs, which read ``SIGNOFF PASS``, and the project's own checks.
+Its databases have the same checksums as the tile's fourth routed run and
+the top's sixth run, so the figures named after those runs (tile routing
+record, Fourth run; closure record, Sign-off of the sixth run) are the
+release's. The block is still not signed off as a whole: the project's own
+clock latency report misses its clock slew limit at TT (``signoff/pending``),
+and the top's mutants by the design's own bench stay one under the release
+bars. Each figure below names its source.
 
 ``make handoff`` has written the views of both levels from these databases.
 The lane's are in ``build/handoff/mlse_lane``: GDS, LEF, Liberty at SS, TT
@@ -394,10 +395,9 @@ change, which covers every corner with room.
 Open items for integration
 --------------------------
 
-* Every figure here is from the sixth top run and the fourth tile run, and
-  the views in ``build/handoff`` are built from the same databases. The
-  release run's sign-off, latency report, scan flush and hand-off replace
-  them, once a clean ``make signoff`` from one commit has passed.
+* Every figure here is from release 1.0, whose databases equal the sixth
+  top run's and the fourth tile run's, and ``make handoff`` built the views
+  in ``build/handoff`` from the release run's databases.
 * The clock slew at TT misses at 12 clock pins (``signoff/pending``,
   ``report-latency-TT``).
 * The chip's own bump pattern has not been run through the drop check.

@@ -226,3 +226,13 @@ The tiles now receive a faster edge than their driver model (7.9 ps less
 at SS). Their pins arrive 304.5 to 319.3 ps after the block pin at SS, 12
 ps later than before and further over the specification's 270 ps for that
 part of the tree; the insertion stays within 590 ps.
+
+Release 1.0
+-----------
+
+The release run (commit 428b595, release record) rebuilt the sixth run's
+databases, and its own checks and ``make handoff`` wrote the latency
+tables again: every row is the same as in the sixth run's tables above,
+with the miss at TT (80.5 ps at ``clkbuf_0_fabric_clk/A``, 12 pins over);
+only the SPEF checksums in the tables' headers differ, since the SPEF files
+carry the time they were written.

@@ -225,10 +225,11 @@ expected.
 Not run
 ~~~~~~~
 
-A clean ``make signoff`` from one commit, ``make handoff`` after it, and a
-whole tile run after commit 3ca4b09's testbench change. The
-fabric clock's root and the west strip's leaf buffers have no fix in the
-flow.
+At the time of the sixth run: a clean ``make signoff`` from one commit,
+``make handoff`` after it, and a whole tile run after commit 3ca4b09's
+testbench change. All three ran later, in the release run on commit 428b595
+(release record), which rebuilt the same databases. The fabric clock's
+root and the west strip's leaf buffers have no fix in the flow.
 
 Inner buffers of the top flop tree (trial)
 ------------------------------------------

@@ -342,3 +342,12 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 0 router violations from the route stage on; deck passes
      - die 534.5 x 277.3 µm, 2,496 µm² of top cells
      - closure
+   * - release 1.0: ``make -j2 signoff`` from a clean checkout on commit 428b595, both levels from synthesis
+     - GDS, whole ``signoff run`` at both levels: ``SIGNOFF PASS``; the tile also at the release bars
+     - tile +11.7, top +7.0 (sign-off)
+     - 0
+     - tile +4.4 ps, top +0.3 ps at FF (sign-off)
+     - 0
+     - 0 router violations at both levels; deck passes
+     - the same databases as the tile's fourth run and the top's sixth run
+     - release record

@@ -11,28 +11,36 @@ rows around a horizontal spine that holds the control top `mlse_lane`.
 
 ![Floorplan of mlse_lane, 534.5 x 277.3 µm: sixteen tiles around the spine, pins by edge](runs/mlse_lane_floorplan.png)
 
-Both levels read `SIGNOFF PASS` in whole `signoff run`s (both modes, every
+Release 1.0 (tag `v1.0`, commit 428b595) was built by one `make signoff`
+from a clean checkout with an empty `build/` (release record). Both levels
+read `SIGNOFF PASS` in their whole `signoff run`s (both modes, every
 corner), but the design is **not signed off**: the project's own clock
-latency report misses its clock slew target at TT on 12 clock pins, and the
-figures do not yet come from one clean `make signoff` on one commit.
+latency report misses its clock slew target at TT on 12 clock pins, the one
+row of `signoff/pending`, and at the release bars (`signoff run
+--release`) the top reads `SIGNOFF FAIL` on its mutants: by the design's
+own bench alone it catches 25 of 30 (83.3 %, at least 85 % asked).
 
-* Tile: `SIGNOFF PASS`, 27 checks, on its fourth routed run (the whole run
-  was repeated on commit 0e8f5c5 with the same figures).
-* Top: `SIGNOFF PASS`, 29 checks, on its sixth run (flow of commit 27b4eca,
-  sign-off on commit 38a19e0): setup +7.0 ps, hold +0.3 ps,
-  port registers within 32.5 ps of their mean, clock slew at the flops
-  50.2 ps at TT, worst slew 304.9 ps against 320, static drop 1.08 % and
-  1.47 %, routing, DRC and LVS clean, 26 of 30 mutants.
-* Own checks on the same databases: scan flush of all 17 chains, flat
-  timing in both modes (setup +7.0 ps func, +366.7 ps shift; hold +0.3 ps;
-  all 62,466 scan hops timed), layout figures, floorplan checks and the
-  four-state reset simulation pass, and every fault target fails as
-  expected. The clock latency report passes at SS and FF and misses at TT:
-  80.5 ps at the fabric clock's root against 60, with 12 pins over, a row
-  of `signoff/pending`.
+* Tile: `SIGNOFF PASS`, 27 checks, in the release run; a second whole run
+  at the release bars (`--release`) also reads `SIGNOFF PASS`, 28 checks
+  with its figures within 2 % of `runs/signoff.csv`.
+* Top: `SIGNOFF PASS`, 29 checks, in the release run (`SIGNOFF FAIL` at
+  the release bars, on mutants alone): setup +7.0 ps,
+  hold +0.3 ps, port registers within 32.5 ps of their mean, clock slew at
+  the flops 50.2 ps at TT, worst slew 304.9 ps against 320, static drop
+  1.08 % and 1.47 %, routing, DRC and LVS clean, 26 of 30 mutants with the
+  `scan_gates` bench.
+* Own checks on the release run's databases: scan flush of all 17 chains,
+  flat timing in both modes (setup +7.0 ps func, +366.7 ps shift; hold
+  +0.3 ps; all 62,466 scan hops timed), layout figures, floorplan checks
+  and the four-state reset simulation pass, and every fault target fails
+  as expected. The clock latency report passes at SS and FF and misses at
+  TT: 80.5 ps at the fabric clock's root against 60, with 12 pins over.
 * `make handoff` built both levels' views, SDCs, the latency tables and
-  their manifests from these databases (`doc/integration.rst` says what
-  integration needs from them).
+  their manifests from the release run's databases (the integration
+  notes say what integration needs from them).
+* The release run's final databases and netlists have the same checksums
+  as those of the tile's fourth routed run and the top's sixth run, whose
+  records (closure record) give the stage-by-stage figures.
 
 The RTL is frozen and the outline fixed (534.492 x 277.290 µm).
 
@@ -40,13 +48,15 @@ The RTL is frozen and the outline fixed (534.492 x 277.290 µm).
 
 ## Targets and results
 
-"Sign-off" figures are from whole `signoff run`s (`signoff/mlse_tile.toml`,
-`signoff/mlse_lane.toml`): the tile's fourth routed run and the top's sixth
-run (closure record). "Flat" figures come from the project's own checks
-(`make own-checks`, step by step) on the same databases. The flow's own
+"Sign-off" figures are from the release run's whole `signoff run`s
+(`signoff/mlse_tile.toml`, `signoff/mlse_lane.toml`, commit 428b595, release
+record), and "flat" figures from the project's own checks that `make
+signoff` ran after them on the same databases. Those databases equal the
+tile's fourth routed run and the top's sixth run, so the records named in
+the last column give the same figures with their history. The flow's own
 figures are at SS with 5 % derates and uncertainty in the functional mode.
 
-| target | limit | measured | run |
+| target | limit | measured | record |
 | --- | --- | --- | --- |
 | lane clock, tile | 1.0 GHz at SS | sign-off setup +11.7 ps, all modes and corners | tile routing |
 | hold, tile | met at FF | sign-off hold +4.4 ps | tile routing |
@@ -89,10 +99,14 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
   room for fabric flops, the AHB nets' repeaters filled the channel, and
   short rows left their rails unconnected; closure record). Nine leaf
   buffers of the top flop tree in the west strip read 60.4 to 65.0 ps, fed
-  by the tree builder's buffers in the spine over 30 to 80 µm, and one far
-  split buffer of the west input gate 60.9 ps. These need relays inside
-  the tree builder's own branches, which no run has tried yet. Sign-off,
-  which reads the flops' clock pins, passes at 50.2 ps.
+  by two of the tree builder's buffers that stand side by side in the
+  spine, 30 to 80 µm away, and one far split buffer of the west input gate
+  60.9 ps. A trial that moved those buffers towards their leaves cleared
+  the leaves on the first global route, but slowed a trunk repeater's
+  input by 11 ps and stopped the route's timing repair on `GRT-0183`; with
+  the tree builder's spacing rules taken off, the repair finished at
+  -30.8 ps of setup on the estimate (closure record). Sign-off, which
+  reads the flops' clock pins, passes at 50.2 ps.
 * The buffers in front of the tile clock pins took the tile pins' arrival
   at SS to 304.5 to 319.3 ps, over the specification's 270 ps budget for
   that part of the tree; the tiles' own trees (about 210 ps) keep the
@@ -101,14 +115,6 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
   tap accumulator, although the global route's repair aimed 20 ps above
   the limit on its estimate. Any later change of the routed top needs a
   hold repair after it.
-* No clean `make signoff` from one commit has been run. The tile's
-  databases come from its fourth run, and its sign-off was repeated on
-  commit 0e8f5c5; the top's flow ran on commit 27b4eca and its sign-off on
-  38a19e0 (the commits between change own checks, the bench, documents and
-  the hand-off, not the flow). The tile's repeated run predates the
-  testbench's drop-out burst count and the `scan_gates` case, which the
-  tile does not run. The release run, `make handoff` on it and the
-  `v1.0` tag are still to come.
 * The drv stage still routes every net again (38 minutes) to place 11 slew
   relays on the routed top. A slew repair after the global route's timing
   repairs was tried in two forms and not taken: its incremental route stops
@@ -121,7 +127,15 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
   caught survivor 14, runs on the RTL only, since in a netlist `scan_en`
   also shifts the chains; it stands as an extra bench in the top's
   configuration, which sign-off does not count at a release, where the
-  design's own bench gives 25 of 30.
+  design's own bench gives 25 of 30 (83.3 %, at least 85 %): the top's
+  run at the release bars reads `SIGNOFF FAIL` on mutants alone (release
+  record). Sign-off's help sets aside a mutant that shows only when a
+  clock gate's test pin rises, where `[[inserted]]` holds that pin at 0
+  (as it holds `scan_en`), but that run did not try its survivors for it
+  ("the design is too large"), so survivor 14 stayed a survivor; the RTL
+  case `scan_gates` stands in for it. The miss has no row in
+  `signoff/pending`, since the run without `--release` passes the check
+  and a row under which nothing fails must be removed.
 * In the flat shift sessions OpenSTA disables an `ICGx1`'s rising arc when
   its test enable is held at 1 (61,952 registers without a clock edge,
   small case in `tests/cases/shift_icg`); the sessions put a rising case
@@ -137,9 +151,9 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
   no check judges it, the skew of 67.1 ps passes); the tile views' input
   `max_capacitance` is carried for integration but OpenSTA checks
   capacitance only at drivers; the far leaf group placement avoids the
-  tiles but not the row-less channels; the drv stage's path for an
-  unchanged layout leaves an older antenna report in place and has not
-  run yet.
+  tiles but not the row-less channels. DR26 (the drv stage's path for an
+  unchanged layout left an older antenna report in place) was run in
+  scratch and fixed after release 1.0.
 * The adaptation's limits found by the model (design review DR13, DR14).
 * The OpenROAD GUI writes no image on this machine without a display, so
   the routed picture comes from the GDS through KLayout (`flow/picture.py`)
@@ -147,7 +161,13 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
 
 ## Releases
 
-None yet. Release 1.0 waits for the clean `make signoff` run.
+| release | commit | tag | built by | verdict |
+| --- | --- | --- | --- | --- |
+| 1.0 | 428b595 | `v1.0` (annotated) | `make -j2 signoff` from a clean checkout (3 h 14 min), then `make handoff` (release record) | tile and top `SIGNOFF PASS`; at the release bars tile `SIGNOFF PASS`, top `SIGNOFF FAIL` on mutants (25 of 30); own clock latency report misses at TT (`signoff/pending`); not signed off |
+
+Commits after 428b595 add the release's records and documents, and change
+the drv stage's path for an unchanged layout (design review DR26), which
+the release run did not take, since its drv stage placed relays.
 
 ## Using it
 
@@ -170,7 +190,7 @@ Build:
 
     make tile-views      # the tile through routing, GDS and its LEF and Liberty views
     make lane-finish     # the top through routing and GDS
-    make signoff         # both levels from a clean checkout, sign-off runs and own checks
+    make signoff         # both levels from a clean checkout, sign-off runs (figures to runs/signoff.csv) and own checks; 3 h 14 min with make -j2 in the release run
     make handoff         # GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
     make bumps           # the top's bump model for sign-off, from its power grid
     python3 model/make_cases.py   # regenerate tests/cases after a change of the model
