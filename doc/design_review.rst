@@ -453,9 +453,11 @@ the outcome names the run that was made and says what is still open.
      - The strip is closed to other cells during global placement. The
        timing-driven incremental placement does not keep the blockage, and
        the legalizer took the cells it left over the north tiles into the
-       strip's rows, so every cell above the spine other than the port
-       buffers now goes to the spine's top row before legalization. Leaves
-       that spread further in y than in x are split along y.
+       strip's rows, so every cell over the north tiles' columns above the
+       spine, other than the port buffers, now goes to the spine's top row
+       before legalization; cells of the west and east strips stay in their
+       strips. Leaves that spread further in y than in x are split along
+       y.
      - Top clock stage on the 1.1 outline: hold +19.7 ps and setup
        +19.8 ps after its repair. The timing-driven incremental placement
        does not keep the blockage, and 29 flops still stand in the strip
@@ -468,7 +470,13 @@ the outcome names the run that was made and says what is still open.
        placement, and the fabric root and 34 repair buffers after the clock
        stage, whose repair ends at setup +15.4 ps and hold +11.2 ps. Its
        global route was still removing overflow at the 27th extra
-       iteration when stopped (14 and 16 before the move). Open.
+       iteration when stopped (14 and 16 before the move): the move had
+       also taken the west and east strips' cells above the spine (319 of
+       the 1,253) into the spine. With the move kept to the tiles' columns
+       (934 cells) the global route converged at its 16th extra iteration,
+       and the strip then held the 65 port buffers, 58 repeaters of the
+       AHB nets, the fabric root and one other buffer, no register (third
+       placement of the second grid, scratch). Not yet signed off.
    * - DR36
      - The west strip's ADC registers hung on the first quarter's tap,
        whose tree put the drivers of their leaf buffers in the spine (1.0:

@@ -94,25 +94,48 @@ if {$design eq "mlse_lane"} {
   # puts the cells that it leaves over the north tiles into the strip's
   # rows, the nearest: in the first 1.1 runs 29 registers ended in the
   # strip, whose clock leaves then read up to 236.6 ps of slew at TT. Every
-  # cell above the spine other than the port buffers goes to the spine's
-  # top row, for the legalizer.
-  set spine_top [[$block getDieArea] yMax]
+  # cell over the north tiles' columns above the spine, other than the port
+  # buffers, goes to the spine's top row for the legalizer. Cells in the
+  # west and east strips stay in their strip: the first form of this step
+  # moved every cell above the spine, the strips' northern halves too (1253
+  # cells), and its global route was still removing overflow at its 27th
+  # extra iteration. A strip cell in the north strip's rows goes to the
+  # strip's row below them.
+  set spine_top [$die yMax]
+  set tiles_west [$die xMax]
+  set tiles_east [$die xMin]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [[$block getDieArea] yMax] / 2} {
-      set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+    if {[[$inst getMaster] isBlock]} {
+      set tiles_west [expr {min($tiles_west, [[$inst getBBox] xMin])}]
+      set tiles_east [expr {max($tiles_east, [[$inst getBBox] xMax])}]
+      if {[[$inst getBBox] yMin] > [$die yMax] / 2} {
+        set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+      }
     }
   }
-  set spine_row_y [expr {$spine_top - [ord::microns_to_dbu [expr {$tile_halo + $row_height}]]}]
+  set halo [ord::microns_to_dbu $tile_halo]
+  set row [ord::microns_to_dbu $row_height]
+  set spine_row_y [expr {$spine_top - $halo - $row}]
+  set strip_row_y [expr {$strip_bottom - $row}]
   set held [lmap item $north_buffers { lindex $item 1 }]
   set moved 0
+  set moved_strips 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getBBox] yMin] < $spine_top || $inst in $held} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$box yMin] < $spine_top || $inst in $held} {
       continue
     }
-    $inst setLocation [[$inst getBBox] xMin] $spine_row_y
-    incr moved
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x > $tiles_west - $halo && $x < $tiles_east + $halo} {
+      $inst setLocation [$box xMin] $spine_row_y
+      incr moved
+    } elseif {[$box yMax] > $strip_bottom} {
+      $inst setLocation [$box xMin] $strip_row_y
+      incr moved_strips
+    }
   }
-  puts "cells moved from above the spine to its top row: $moved"
+  puts "cells moved from over the north tiles to the spine's top row: $moved"
+  puts "cells moved from the north strip's rows into the west and east strips: $moved_strips"
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

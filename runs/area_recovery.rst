@@ -204,6 +204,53 @@ tile's view asks 22.8 to 39.1 ps of setup at ``scan_in`` where 1.0's asked
 keeps the same length. The xp hold cells come with the xp cells; barring
 them from the tile's hold repair is the next change to try.
 
+Second grid, third placement
+----------------------------
+
+Scratch runs of the top at 8 threads from the floorplan, with the tile
+views of the first tile run.
+
+The place stage's move to the spine had also taken the cells of the west
+and east strips above the spine (319 of the 1,253) into the spine. It now
+moves only the cells over the north tiles' columns (934) and leaves the
+strips' cells in their strips::
+
+    cells moved from over the north tiles to the spine's top row: 934
+    cells moved from the north strip's rows into the west and east strips: 0
+
+The global route converged at its 16th extra iteration. After it the north
+strip holds the 65 port buffers, 58 repeaters of the AHB nets, the fabric
+root ``clkfabric_root`` and one other buffer, and no register. The stage's
+own session, which loads both corners, ends at setup -52.2 ps (on
+``adc_valid`` to tile 6's valid copy) and hold +19.8 ps. Sessions with one
+corner loaded, as sign-off times, read on the same database (global-route
+parasitics, functional mode):
+
+===============================================  ==========  ==========
+figure                                           SS          FF
+===============================================  ==========  ==========
+worst setup slack                                +11.4 ps    +95.1 ps
+worst hold slack                                 +45.8 ps    +19.8 ps
+``adc_valid`` to tile 6's valid copy (setup)     +15.4 ps
+``scan_in[7]`` to tile 7 (setup)                 +53.7 ps
+registers on port paths, farthest from the mean  14.5 ps     13.2 ps
+===============================================  ==========  ==========
+
+The port registers here are the registers that a path from an input port
+ends at or a path to an output port starts from, as found by the session;
+sign-off's own selection may differ. The input budgets count from the
+register nearest the mean clock arrival, which a session with two corners
+chooses so that it is near the mean at both. The path into tile 7's
+``scan_in`` that the first run read at -31.8 ps (design review DR38) and
+the -84.7 ps and -52.2 ps on the valid copies were all read in the flow's
+two-corner sessions.
+
+A trial placed each valid copy halfway between its tile's ``pipe_en`` pin
+and ``adc_valid``, to shorten the port path. The clock stage's hold repair
+then found 1,397 endpoints up to -97.1 ps, the ADC registers' port paths,
+and stopped at its buffer limit (RSZ-0060) after 3,316 buffers. The copies
+stay next to their tiles' pins.
+
 Not run
 -------
 
