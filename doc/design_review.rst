@@ -507,14 +507,20 @@ the outcome names the run that was made and says what is still open.
        the scan entry raise the setup that the tile's view asks at
        ``scan_in`` from -6.4 to 10.9 ps (1.0) to 22.8 to 39.1 ps, and the
        top's path from ``scan_in[7]`` across the south tile and the spine
-       to tile 7 reads -31.8 ps on its global route.
+       to tile 7 reads -31.8 ps on its global route in the flow's session,
+       which loads both corners.
      - moderate
-     - None yet. Keeping the xp delay cells out of the tile's hold repair
+     - None. Keeping the xp delay cells out of the tile's hold repair
        brought the view's ``scan_in`` setup to -30.9 to 1.1 ps, but with
        2,455 plain hold buffers the tile read -84.1 ps of setup on its
        global route, so it was not taken (run record, Release 1.1 outline:
-       first runs).
-     - The top's sign-off setup in the functional mode. Open.
+       first runs). A session with the slow corner alone, as sign-off
+       times, reads the path at +53.7 ps on the third placement's global
+       route: the input budget counts from the register nearest the mean
+       clock arrival, which the two-corner session chooses differently.
+     - Third placement's global route, one-corner session: +53.7 ps at
+       SS. The top's sign-off setup in the functional mode has not run.
+       Open.
    * - DR39
      - The M6 straps were laid from the north strip alone, and their pitch
        put a VSS strap across the south tile row's spine edge (116.892 to
