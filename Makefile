@@ -1,8 +1,10 @@
 # THREADS
 # Routing results depend on the thread count, which is pinned for each level
-# and is part of every stage's input record.
+# and is part of every stage's input record. Eight for each level, so that a
+# top stage and a tile stage or sign-off run side by side on 15 cores; the
+# 1.1 top's scratch runs that routed clean ran at eight.
 THREADS_tile := 8
-THREADS_lane := 12
+THREADS_lane := 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAGE := sh flow/stage.sh
@@ -93,15 +95,15 @@ tile-grt lane-grt: %-grt: %-cts
 # DETAILED ROUTE
 tile-route lane-route: %-route: %-grt
 	@$(STAGE) $(LEVEL_$*) route build/$(LEVEL_$*)/6_route.odb \
-	  flow/route.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
+	  flow/route.tcl flow/route_markers.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
 	  $(OPENROAD_$*) flow/route.tcl
 
 # SLEW REPAIR ON THE ROUTED TOP
 # Relays on the spine nets whose routed loads read slow at SS, then a route
-# of only the nets that they cut.
+# of only the nets that they cut, in a design cut around them.
 lane-drv: lane-route
 	@$(STAGE) mlse_lane drv build/mlse_lane/6_drv.odb \
-	  flow/drv_eco.tcl flow/extract.tcl flow/corners.tcl $(STAGE_CONFIG_lane) $(SDC_lane) build/mlse_lane/6_route.odb $(VIEWS_lane) -- \
+	  flow/drv_eco.tcl flow/eco_hold_route.tcl flow/hold_nets.py flow/reroute_nets.tcl flow/extract.tcl flow/corners.tcl $(STAGE_CONFIG_lane) $(SDC_lane) build/mlse_lane/6_route.odb $(VIEWS_lane) -- \
 	  $(OPENROAD_lane) flow/drv_eco.tcl
 
 # ROUTING REPAIR ON THE TOP

@@ -274,7 +274,7 @@ Stages skip themselves when the content of their inputs, and the pinned
 thread count of their level, is unchanged. After routing, the top has a
 stage of its own, `drv` (`flow/drv_eco.tcl`: slew relays and weak drivers
 upsized where the routed layout reads slow, then every net routed again,
-about 40 minutes at 12 threads; with nothing slow it keeps the layout),
+about 45 minutes at 8 threads; with nothing slow it keeps the layout),
 then `reroute` (`flow/reroute.tcl`: the nets of the router's last markers
 routed again in a scratch session that holds every other net as special
 wiring; with no marker it keeps the layout), before the eco stage (Vt
