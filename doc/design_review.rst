@@ -496,11 +496,18 @@ the outcome names the run that was made and says what is still open.
        held as special wiring, left that marker and added a short to a VDD
        via on M4, which sign-off's LVS check found.
      - moderate
-     - None yet. A repair with the nets within 3 µm held as fixed regular
-       wiring added 18 markers and was not kept either (run record,
-       Release 1.1 outline: first runs).
-     - Sign-off routing check of the 1.1 tile: fails on the one marker.
-       Open.
+     - The route stage mends the router's last markers: each signal net
+       that a marker names loses its non-default rule (here the tree
+       builder's double spacing) and its wires, and the router runs again
+       on the routed design in a session of its own
+       (``flow/route_markers.tcl``). A repair with the nets within 3 µm
+       held as fixed regular wiring had added 18 markers and was not kept
+       (run record, Release 1.1 outline: first runs).
+     - Tile route stage: 1 marker after the 18th iteration, 0 after the
+       second route's third iteration (9 min 47 s at 8 threads), no
+       antenna violation; eco stage setup +5.4 ps, hold +2.5 ps on the
+       extraction. Whole sign-off run of that tile (commit 7f86c0e):
+       ``SIGNOFF PASS``, 27 checks, routing among them. Closed.
    * - DR38
      - With the xp cells allowed, the tile's hold repair takes the kit's
        ``HB4xp67`` delay cells, about 80 ps each at SS. Three of them on

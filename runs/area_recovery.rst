@@ -204,6 +204,38 @@ tile's view asks 22.8 to 39.1 ps of setup at ``scan_in`` where 1.0's asked
 keeps the same length. The xp hold cells come with the xp cells; barring
 them from the tile's hold repair is the next change to try.
 
+Tile, second run
+----------------
+
+The route stage now mends the router's last markers (design review DR37):
+each signal net that a marker names loses its non-default rule and its
+wires, and the router runs again on the routed design in a session of its
+own. On the tile, built again from the floorplan at 8 threads on commit
+7f86c0e, the first route repeated the first run's (14,561 violations after
+its first iteration, one marker from the 12th to the 18th), and then::
+
+    router markers: 1
+    net clknet_0_u_trellis.g_gate\[0\].u_clock_gate.gated_clk routed again, without its rule CTS_NDR_14
+    [INFO DRT-0199]   Number of violations = 235.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The second route took 9 min 47 s. The eco stage read -33.5 ps at SS on the
+extraction and swapped 12 cells to SLVT, ending at setup +5.4 ps and hold
++2.5 ps. Sign-off (``make signoff-tile``, ``signoff run -j 8 --record``,
+13 min)::
+
+    PASS  routing      6 of 6 items passed, 410 s
+    PASS  slack        30 of 30 items passed, 75 s
+    PASS  drc          3 of 3 items passed, 726 s
+    PASS  mutants      1 of 1 items passed, 776 s
+    figures: ... die_area_um2=6786.7 core_area_um2=6767.8 cell_area_um2=4321.5 wire_length_um=1.5586e+05 power_mw=23.584 period_ns=1 setup_slack_ns=0.005389 hold_slack_ns=0.002465 ...
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures it wrote to ``runs/signoff.csv`` were not kept there, since
+that file holds the release runs' figures; the release run of 1.1 will
+write them.
+
 Second grid, third placement
 ----------------------------
 

@@ -122,10 +122,11 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
 
 Release 1.1 (first runs, run record Release 1.1 outline: first runs):
 
-* The tile's route leaves one M3 spacing marker between a VSS strap via and
-  a clock net, so the tile's sign-off run reads `SIGNOFF FAIL` on routing
-  alone, with every other check passing (design review DR37). Two repairs
-  of that net were tried and made it worse.
+* The tile's route left one M3 spacing marker between a VSS strap via and
+  a clock net (design review DR37). The route stage now routes the nets of
+  its last markers again without their non-default rule, and the 1.1 tile
+  reads `SIGNOFF PASS` in a whole run on commit 7f86c0e (setup +5.4 ps,
+  hold +2.5 ps, 23.6 mW), not yet the release run.
 * The tile's hold repair puts xp delay cells (`HB4xp67`, about 80 ps each)
   on its scan entry, and the top's path from `scan_in[7]` to tile 7 misses
   setup by 31.8 ps on the global route (DR38).
