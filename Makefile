@@ -100,10 +100,10 @@ tile-route lane-route: %-route: %-grt
 
 # SLEW REPAIR ON THE ROUTED TOP
 # Relays on the spine nets whose routed loads read slow at SS, then a route
-# of only the nets that they cut, in a design cut around them.
+# of only the nets that they cut.
 lane-drv: lane-route
 	@$(STAGE) mlse_lane drv build/mlse_lane/6_drv.odb \
-	  flow/drv_eco.tcl flow/eco_hold_route.tcl flow/hold_nets.py flow/reroute_nets.tcl flow/extract.tcl flow/corners.tcl $(STAGE_CONFIG_lane) $(SDC_lane) build/mlse_lane/6_route.odb $(VIEWS_lane) -- \
+	  flow/drv_eco.tcl flow/extract.tcl flow/corners.tcl $(STAGE_CONFIG_lane) $(SDC_lane) build/mlse_lane/6_route.odb $(VIEWS_lane) -- \
 	  $(OPENROAD_lane) flow/drv_eco.tcl
 
 # ROUTING REPAIR ON THE TOP
