@@ -283,6 +283,16 @@ then found 1,397 endpoints up to -97.1 ps, the ADC registers' port paths,
 and stopped at its buffer limit (RSZ-0060) after 3,316 buffers. The copies
 stay next to their tiles' pins.
 
+The drv stage was tried with its nets routed in a design cut around them,
+as the hold stage routes its buffers, in place of routing every net again.
+On that placement's routed top (scratch, 7 threads) it found three nets over
+280 ps at SS and made one relay and three upsized drivers; the cut design
+held 21 nets to route among 7,336 fixed nets within 3 µm of their guides,
+since the upsized drivers' nets run up to 100 µm. Its router's first
+iteration took 12 min and ended with 223 markers, and the second had not
+ended 8 min later, when the trial was stopped. The stage keeps its full
+route (about 45 min).
+
 Not run
 -------
 
