@@ -129,11 +129,11 @@ tile-eco lane-eco: %-eco: %-route
 	  $(OPENROAD_$*) flow/eco.tcl
 
 # HOLD REPAIR ON THE ROUTED TOP
-# Hold at FF on the routed layout's extraction, with buffers whose nets are
-# routed in a scratch session cut around them and spliced back.
+# Hold at FF on the routed layout's extraction, with buffers whose nets the
+# router then routes on the whole routed top.
 lane-hold: lane-eco
 	@$(STAGE) mlse_lane hold build/mlse_lane/6_hold.odb \
-	  flow/eco_hold.tcl flow/eco_hold_route.tcl flow/hold_nets.py flow/reroute_nets.tcl flow/extract.tcl \
+	  flow/eco_hold.tcl flow/eco_hold_route.tcl flow/extract.tcl \
 	  flow/corners.tcl $(STAGE_CONFIG_lane) $(SDC_lane) build/mlse_lane/6_eco.odb $(VIEWS_lane) -- \
 	  $(OPENROAD_lane) flow/eco_hold.tcl
 

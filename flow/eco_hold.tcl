@@ -117,6 +117,6 @@ write_db build/$design/6_hold_placed.odb
 # ROUTES
 # The router on the whole top keeps the routed nets in its first three
 # iterations, but its first pass still visits and checks every window of the
-# die (30 min at 4 threads for five nets), so the new nets are routed in a
-# scratch session of their own.
-exec openroad -exit -no_init -threads 4 flow/eco_hold_route.tcl >@ stdout 2>@ stderr
+# die (30 min at 4 threads for five nets). It runs in a session of its own at
+# this stage's thread count (flow/eco_hold_route.tcl).
+exec openroad -exit -no_init -threads [ord::thread_count] flow/eco_hold_route.tcl >@ stdout 2>@ stderr
