@@ -89,45 +89,6 @@ def routing_shapes(tokens, widths, rules, rule):
     return shapes
 
 
-def shape_box(shape, widths):
-    # Bounding box of one shape from routing_shapes, a via as its point.
-    words = shape.split()
-    width = int(words[1])
-    points = [(int(words[i + 1]), int(words[i + 2])) for i, word in enumerate(words) if word == "("]
-    xs = [x for x, _ in points]
-    ys = [y for _, y in points]
-    half = width // 2
-    if words[-1].startswith("VIA"):
-        return xs[0], ys[0], xs[0], ys[0]
-    if ys[0] == ys[-1]:
-        return min(xs), ys[0] - half, max(xs), ys[0] + half
-    return xs[0] - half, min(ys), xs[0] + half, max(ys)
-
-
-class Boxes:
-    # Boxes binned on a coarse grid, for many overlap queries.
-    def __init__(self, boxes, step=5000):
-        self.step = step
-        self.bins = {}
-        for box in boxes:
-            for key in self.keys(box):
-                self.bins.setdefault(key, []).append(box)
-
-    def keys(self, box):
-        x1, y1, x2, y2 = box
-        for i in range(x1 // self.step, x2 // self.step + 1):
-            for j in range(y1 // self.step, y2 // self.step + 1):
-                yield i, j
-
-    def touches(self, box):
-        x1, y1, x2, y2 = box
-        for key in self.keys(box):
-            for rx1, ry1, rx2, ry2 in self.bins.get(key, ()):
-                if x1 <= rx2 and x2 >= rx1 and y1 <= ry2 and y2 >= ry1:
-                    return True
-        return False
-
-
 def split_records(lines):
     records = []
     current = []
@@ -143,23 +104,9 @@ def split_records(lines):
     return records
 
 
-def read_boxes(path):
-    return [tuple(int(v) for v in line.split()) for line in open(path) if line.strip()]
-
-
 def main():
     def_in, def_out, tech_lef, target_file = sys.argv[1:5]
     targets = set(open(target_file).read().split())
-    # Optional: the new cells' boxes, then the new nets' guides and a halo, in
-    # DBU. A net with M1 or M2 wiring over a new cell is routed again, since
-    # it may cover a new pin. With a halo, a net with wiring within it of the
-    # nets to route stays a regular net with fixed wiring, so that the router
-    # checks every rule against it, and every other net is left out.
-    cells = Boxes(read_boxes(sys.argv[5])) if len(sys.argv) > 5 else None
-    cut = len(sys.argv) > 7
-    if cut:
-        guides = read_boxes(sys.argv[6])
-        halo = int(sys.argv[7])
     text = open(def_in).read().split("\n")
     units = next(int(line.split()[3]) for line in text if line.startswith("UNITS DISTANCE MICRONS"))
     widths = layer_widths(tech_lef, units)
@@ -215,42 +162,17 @@ def main():
         shapes = routing_shapes(routing, widths, rules, attributes.get("NONDEFAULTRULE")) if routing else []
         parsed.append((name, connections, attributes, routing, shapes))
 
-    freed = set()
-    if cells:
-        for name, connections, attributes, routing, shapes in parsed:
-            if name not in targets and any(shape.split()[0] in ("M1", "M2") and cells.touches(shape_box(shape, widths))
-                                           for shape in shapes):
-                freed.add(name)
-    if cut:
-        near = [(x1 - halo, y1 - halo, x2 + halo, y2 + halo) for x1, y1, x2, y2 in guides]
-        for name, connections, attributes, routing, shapes in parsed:
-            if name in freed:
-                for shape in shapes:
-                    x1, y1, x2, y2 = shape_box(shape, widths)
-                    near.append((x1 - halo, y1 - halo, x2 + halo, y2 + halo))
-        near = Boxes(near)
-
-    fixed = 0
-    dropped = 0
     for name, connections, attributes, routing, shapes in parsed:
         use = f" + USE {attributes['USE']}" if "USE" in attributes else ""
         rule = f" + NONDEFAULTRULE {attributes['NONDEFAULTRULE']}" if "NONDEFAULTRULE" in attributes else ""
-        if name in targets or name in freed:
+        if name in targets:
             found.add(name)
             kept.append(f"- {name} {connections}{use}{rule} ;")
-            continue
-        if cut:
-            if shapes and any(near.touches(shape_box(shape, widths)) for shape in shapes):
-                kept.append(f"- {name} {connections}\n  + FIXED " + " ".join(routing) + f"{use}{rule} ;")
-                fixed += 1
-            else:
-                dropped += 1
             continue
         record = f"- {name} {connections}"
         if shapes:
             record += "\n  + ROUTED " + "\n  NEW ".join(shapes)
         held.append(record + f"{use} ;")
-    targets |= freed
     missing = targets - found
     if missing:
         raise SystemExit(f"nets not in {def_in}: {' '.join(sorted(missing))}")
@@ -265,8 +187,7 @@ def main():
         out.write(f"NETS {len(kept)} ;\n")
         out.write("\n".join(kept) + "\n")
         out.write("\n".join(text[start["END NETS"]:]))
-    print(f"held as special nets: {len(held)}; left to route: {len(found)} ({' '.join(sorted(found))}); "
-          f"fixed regular nets: {fixed}; left out: {dropped}")
+    print(f"held as special nets: {len(held)}; left to route: {len(found)} ({' '.join(sorted(found))})")
 
 
 if __name__ == "__main__":
