@@ -397,7 +397,16 @@ the outcome names the run that was made and says what is still open.
        The buffer is now fixed on a site of its strip row before the tree
        builder runs; the clock stage in scratch on the second grid keeps
        it at (241.164, 259.470) µm, with setup +13.0 ps and hold +19.9 ps
-       after its repair. Not routed since. Open.
+       after its repair. First run of the whole 1.1 flow (run record, Top,
+       first run of the whole 1.1 flow): the project's clock latency report
+       at TT reads the root's two loads in the spine at 61.1 and 60.5 ps
+       (1.0: 80.5 ps at the root), against 60 ps, since the root still
+       drives a tile row's height of wire; in a scratch route of the same
+       flow that wire ran 97 µm on M5 down the channel under the pin and
+       read 82.9 ps. The same report reads the fabric port register
+       ``u_fabric.phase_write_reg`` 59.0 ps from its clock's mean (50 at
+       most). Sign-off's clock and timing checks pass on that layout.
+       Open.
    * - DR30
      - Removing flops shortens the scan chains, so a flush with fixed
        chain lengths fails.
@@ -405,8 +414,10 @@ the outcome names the run that was made and says what is still open.
      - The scan flush takes each chain's length and polarity from the
        database it flushes (scan flush notes), as in 1.0.
      - Scan flush of every chain on the 1.1 netlists: the tile's chain of
-       3,796 flops passes on its final netlist (first 1.1 tile run). The
-       lane's 17 chains not run yet. Open.
+       3,796 flops passes on its final netlist (first 1.1 tile run), and
+       the lane's 17 chains pass on the final netlists of the first run of
+       the whole 1.1 flow (3,887 or 3,888 flops through each tile chain,
+       3,796 of them in the tile, and 270 on ``fabric_clk``). Closed.
    * - DR31
      - With the xp cells allowed, ``buffer_ports`` takes the smallest
        buffer, a hold cell (HB3xp67). The tile's outputs then left through
@@ -486,8 +497,12 @@ the outcome names the run that was made and says what is still open.
        builder puts the whole tree there.
      - Top clock stage: every buffer of the tap's tree stands in the
        strip. In the session of DR35 every clock pin of the tap's tree
-       reads 21.8 ps or less at TT. The clock latency report at TT has not
-       run on the 1.1 layout. Open.
+       reads 21.8 ps or less at TT. The clock latency report at TT on the
+       first run of the whole 1.1 flow lists no pin of the tap's tree over
+       60 ps; the four pins over it are a trunk quarter buffer's input
+       (``clktopquarter_0/A``, 65.3 ps), the fabric root's two loads and
+       one split buffer of the output registers' gate (60.0 ps). Closed
+       for the west strip; the report's misses stay under DR29.
    * - DR37
      - The 1.1 tile's router ends with one M3 spacing marker between a VSS
        strap via and the clock net of the trellis window's gate at
@@ -545,4 +560,18 @@ the outcome names the run that was made and says what is still open.
        1.458 µm, 0.684 µm clear of both spine edges, the pair in the strip
        at 258.084 and 260.784 µm, grid check clean. The scratch top routed
        on that grid with no router violation at its eighth iteration.
-       Sign-off on a routed top with that grid not run yet. Open.
+       First run of the whole 1.1 flow on that grid: route stage 0
+       violations after its seventh iteration, and sign-off's routing
+       markers all lie on the hold stage's nets (DR40). Closed for the
+       grid.
+   * - DR40
+     - The hold stage routed its buffers' nets in a design cut to the
+       nets within 3 µm of their guides. On the 1.1 top the router took
+       wires through nets that the cut had left out; the splice brought
+       100 markers new or on a routed net (71 shorts), and sign-off's
+       routing check failed on them and its LVS check on three shorts.
+     - serious
+     - The router runs on the whole routed top from the hold stage's
+       database, in a session of its own, keeping the routed nets.
+     - First run of the whole 1.1 flow: the failure (run record). The
+       whole-top route has not been shown on the 1.1 top. Open.

@@ -293,6 +293,67 @@ iteration took 12 min and ended with 223 markers, and the second had not
 ended 8 min later, when the trial was stopped. The stage keeps its full
 route (about 45 min).
 
+Top, first run of the whole 1.1 flow
+------------------------------------
+
+``make -j2 signoff-lane`` in the committed build folder, on the flow of
+commit 0cff394 (8 threads a level), with the tile views of the tile's
+second run. Figures of the stages are the flow's own sessions, which load
+both corners:
+
+=====================  ==========================================================
+stage                  figures
+=====================  ==========================================================
+place                  934 cells moved to the spine's top row, 66 port buffers in the strip
+cts                    setup +16.9 ps, hold +20.0 ps after repair
+grt                    converged at the 16th extra iteration; setup +10.8 ps, hold -17.0 ps
+route                  7 iterations: 9,829, 1,536, 1,189, 54, 7, 7, 0 (47 min)
+drv                    extraction: setup -20.9 ps, hold -3.8 ps, 4 nets over 280 ps at SS
+                       (334.7 and 325.8 ps over the 320 ps limit); 3 relays, 3 drivers
+                       upsized, every net routed again: 0 markers, none over 280 ps
+eco                    13 cells to SLVT: setup -19.9 to -0.1 ps; hold -4.2 ps
+hold                   9 hold buffers, 18 nets; see below
+=====================  ==========================================================
+
+The hold stage routed its nets in a design cut to the nets within 3 µm of
+their guides: 55 nets to route among 8,149 fixed, 10,944 left out. Its
+router reached 0 violations at the third iteration, but the area check
+after the splice read 276 markers against 182 before, 100 of them new or on
+a routed net (71 shorts), where the router had taken wires through nets
+that the cut left out. The stage reports them and goes on, so the run
+carried them into the finished database.
+
+Sign-off (``signoff run -j 8 --record signoff/mlse_lane.toml``, 43 min)::
+
+    PASS  slack        30 of 30 items passed, 78 s
+    PASS  clocks       16 of 16 items passed, 189 s
+    PASS  electrical   13 of 13 items passed, 78 s
+    ERROR ir           0 of 2 items passed, 525 s
+            error drop/VDD: power.sources: ['M9', 4.688, 258.5] lies on no wire of VDD
+    FAIL  lvs          6 of 7 items passed, 599 s
+            fail shorts: 3 shorts: _01543_ to _01572_ to _06099_ to clkdelay_net_2_1_u_lms_u_step_gate_u_icg2332, ...
+    FAIL  routing      4 of 18 items passed, 801 s
+    OPEN  mutants      1 of 2 items passed, 1918 s
+    PASS  drc          3 of 3 items passed, 2569 s
+    figures: ... synth_cells=7896 die_area_um2=1.2618e+05 core_area_um2=1.2592e+05 cell_area_um2=2481.7 wire_length_um=4.5793e+05 power_mw=396.73 period_ns=1 setup_slack_ns=0.00845 hold_slack_ns=0.015753 ...
+    SIGNOFF FAIL mlse_lane (not signed off): 25 passed; failed: routing, ir, lvs; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met by 8.5 ps and hold at FF by 15.8 ps in sign-off, which reads
+one corner at a time (1.0: +9.7 and +0.3 ps). Every one of the 82 routing
+markers names a net that the hold stage routed, and so do the three LVS
+shorts. The IR check could not run: the committed bump model was still the
+1.0 die's (a VSS point at x = 495.3 µm on a 482.3 µm die); it was written
+again from the 1.1 grid (``make bumps``). The figures that the run wrote
+to ``runs/signoff.csv`` were not kept there.
+
+The project's own checks on that database: the scan flush passes all 17
+chains (3,887 or 3,888 flops through each tile chain, 270 on
+``fabric_clk``); the clock latency report at TT reads 4 clock pins over
+60 ps (65.3 ps at ``clktopquarter_0/A``, 61.1 and 60.5 ps at the fabric
+root's two loads, 60.0 ps at a split buffer of the output registers' gate)
+and the fabric port register ``u_fabric.phase_write_reg`` 59.0 ps from its
+clock's mean (50 at most). The other reports were not run.
+
 Not run
 -------
 

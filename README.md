@@ -65,16 +65,20 @@ eleven cases pass unchanged on the 1.1 RTL.
 
 ![Placed mlse_lane of release 1.1, 482.3 x 261.6 µm, with its north strip above tiles 0 to 7 (second grid, scratch run)](runs/mlse_lane_floorplan_1_1.png)
 
-Release 1.1 has not been built by a release run. Its first runs (run
-record, Release 1.1 outline: first runs) give the tile `SIGNOFF FAIL` on routing alone
-(one router marker; the other 26 checks pass, setup +5.3 ps, hold
-+2.5 ps, 23.6 mW at the workload) and the top routed on a first grid
-whose M6 straps crossed a tile row's edge (160 router markers there, now
-fixed in the grid stage, design review DR39), with setup -31.8 ps on its
-global route. A top on the fixed grid, run in scratch, routed without a
-router violation. Until the release run, the figures in the rest of this
-README and in the integration notes are 1.0's, except the integration
-notes' Release 1.1 outline. Release 1.0 stays buildable from its commit.
+Release 1.1 has not been built by a release run. The tile reads
+`SIGNOFF PASS` in a whole run on commit 7f86c0e (setup +5.4 ps, hold
++2.5 ps, 23.6 mW at the workload). The first run of the whole 1.1 flow at
+the top (run record, Top, first run of the whole 1.1 flow) routed clean and
+passes sign-off's timing in every mode and corner (setup +8.5 ps, hold at
+FF +15.8 ps; 1.0: +9.7 and +0.3 ps), its clock, electrical, power and DRC
+checks, and the lane's 17 scan chains flush. It fails sign-off's routing
+and LVS checks on wires that the hold stage's cut-design route spliced in
+(shorts between its nets and nets the cut had left out), and its IR check
+could not run on the committed bump model, which was still 1.0's and is
+now written from the 1.1 grid.
+Until the release run, the figures in the rest of this README and in the
+integration notes are 1.0's, except the integration notes' Release 1.1
+outline. Release 1.0 stays buildable from its commit.
 
 ## Targets and results
 
@@ -120,38 +124,33 @@ figures are at SS with 5 % derates and uncertainty in the functional mode.
 
 ## Open items
 
-Release 1.1 (first runs, run record Release 1.1 outline: first runs):
+Release 1.1 (run record Release 1.1 outline: first runs):
 
-* The tile's route left one M3 spacing marker between a VSS strap via and
-  a clock net (design review DR37). The route stage now routes the nets of
-  its last markers again without their non-default rule, and the 1.1 tile
-  reads `SIGNOFF PASS` in a whole run on commit 7f86c0e (setup +5.4 ps,
-  hold +2.5 ps, 23.6 mW), not yet the release run.
-* The tile's hold repair puts xp delay cells (`HB4xp67`, about 80 ps each)
-  on its scan entry, and the top's path from `scan_in[7]` to tile 7 misses
-  setup by 31.8 ps on the global route (DR38).
-* The timing-driven placement does not keep the north strip's blockage,
-  and the legalizer put 29 registers in the strip; on the second grid's
-  routed top 17 of them read up to 236.6 ps of clock slew at TT (DR35).
-  The place stage now moves every cell above the spine to its top row
-  first, which leaves only the port buffers in the strip, but the global
-  route of that placement was still removing overflow at its 27th extra
-  iteration when stopped. The fabric clock's strip buffer ended up in the spine, with
-  97.6 ps at its input, since the tree builder moved it; it is now fixed
-  at the pin before the tree builder runs, not yet routed (DR29). The west
-  strip's tree reads 21.8 ps at most (DR36). These come from a session of the project's own on the
-  drv stage's extraction, not from the clock latency report.
-* The first top run's grid put an M6 strap across the south tile row's
-  edge (DR39). The grid stage now keeps the straps 0.684 µm from both spine
-  edges, with two more spine rows, and a top routed on it in scratch ended
-  with no router violation (run record). The top's drv, reroute, eco, hold
-  and finish stages have not run on the 1.1 outline, so neither have its sign-off run, the clock latency
-  report at TT (DR29, DR36) or the lane's scan flush (DR30).
-* On the second grid's global route `adc_valid` to tile 7's valid copy
-  reads -84.7 ps at SS.
-* The drv stage still routes every net again for a single relay: one net
-  over 280 ps after the second grid's route with the 40 % slew margin
-  (6 on the first grid, 14 in 1.0).
+* The top's hold stage routed its buffers' nets in a design cut to the
+  nets within 3 µm of their guides. On the first run of the whole 1.1 flow
+  its router took wires through nets that the cut had left out, and the
+  splice brought 100 markers new or on a routed net (71 shorts): sign-off's
+  routing check fails on them and its LVS check on three shorts. The stage
+  now runs the router on the whole routed top instead
+  (`flow/eco_hold_route.tcl`); that route has not been shown clean on the
+  1.1 top (one trial was stopped by the kernel's out-of-memory killer
+  beside the top's sign-off run).
+* Clock latency report at TT (design review DR29, `signoff/pending` row
+  `report-latency-TT`): 4 clock pins over 60 ps, up to 65.3 ps at the top
+  trunk's quarter buffer `clktopquarter_0/A`, and the fabric root's two
+  loads at 61.1 and 60.5 ps, since the root in the north strip still drives
+  a tile row's height of wire; the fabric port register
+  `u_fabric.phase_write_reg` reads 59.0 ps from its clock's mean against 50.
+  Sign-off's own clock checks pass.
+* The drv stage routes every net again when it adds a relay (45 min); four
+  nets read over 280 ps at SS after the route, two of them over the 320 ps
+  limit, and the stage mends them. Routing only the changed nets in a cut
+  design was tried and was slower.
+* The flow's timing sessions load both corners, and the input budgets
+  that count from the register nearest the mean clock arrival then read
+  tens of picoseconds worse than sessions with one corner, as sign-off
+  times (design review DR38, run record); the flow's repairs work on those
+  figures.
 * The release run, the release bars and `make handoff` of 1.1 have not
   been made.
 
