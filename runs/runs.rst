@@ -378,3 +378,21 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 0 router violations at the eighth iteration
      - die 482.3 x 261.6 µm
      - Release 1.1 outline: first runs
+   * - 1.1 tile, second run: route stage mends its last marker (commit 7f86c0e)
+     - GDS, whole ``signoff run``: ``SIGNOFF PASS``
+     - +5.4 (sign-off, 12 cells to SLVT)
+     - 0
+     - +2.5 ps at FF (sign-off)
+     - 0
+     - 0 router violations after the second route; deck passes
+     - tile 58.2 x 116.7 µm, 4,321 µm² of logic
+     - Release 1.1 outline: first runs
+   * - 1.1 top, first run of the whole flow (commit 0cff394, 8 threads)
+     - GDS, whole ``signoff run``: ``SIGNOFF FAIL`` on routing, LVS and IR
+     - +8.5 (sign-off); +10.8 on the global route in the flow's two-corner session
+     - 0 (sign-off)
+     - +15.8 ps at FF (sign-off)
+     - 0 after 16 extra iterations
+     - route stage 0; 82 sign-off markers and 3 LVS shorts, all on the hold stage's nets; deck passes
+     - die 482.3 x 261.6 µm, 126,180 µm²
+     - Release 1.1 outline: first runs
