@@ -354,6 +354,9 @@ root's two loads, 60.0 ps at a split buffer of the output registers' gate)
 and the fabric port register ``u_fabric.phase_write_reg`` 59.0 ps from its
 clock's mean (50 at most). The other reports were not run.
 
+.. image:: mlse_lane_final_1_1.png
+   :alt: Routed mlse_lane of the first run of the whole 1.1 flow, M2 to M7 of its GDS (flow/picture.py)
+
 Not run
 -------
 
