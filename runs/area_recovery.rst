@@ -343,8 +343,16 @@ one corner at a time (1.0: +9.7 and +0.3 ps). Every one of the 82 routing
 markers names a net that the hold stage routed, and so do the three LVS
 shorts. The IR check could not run: the committed bump model was still the
 1.0 die's (a VSS point at x = 495.3 µm on a 482.3 µm die); it was written
-again from the 1.1 grid (``make bumps``). The figures that the run wrote
-to ``runs/signoff.csv`` were not kept there.
+again from the 1.1 grid (``make bumps``: 725 feed points a net). The IR
+check alone on the same database with that model (``signoff run --only
+ir``) passes::
+
+    PASS  ir           2 of 2 items passed, 565 s
+    drop/VDD: 0.84929 % (at most 2.5), 5.94 mV at gen_tile[2].u_tile (152.974, 199.319)
+    drop/VSS: 1.3403 % (at most 2.5), 9.38 mV at gen_tile[8].u_tile (449.181, 58.673)
+
+The figures that the run wrote to ``runs/signoff.csv`` were not kept
+there.
 
 The project's own checks on that database: the scan flush passes all 17
 chains (3,887 or 3,888 flops through each tile chain, 270 on

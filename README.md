@@ -74,8 +74,9 @@ FF +15.8 ps; 1.0: +9.7 and +0.3 ps), its clock, electrical, power and DRC
 checks, and the lane's 17 scan chains flush. It fails sign-off's routing
 and LVS checks on wires that the hold stage's cut-design route spliced in
 (shorts between its nets and nets the cut had left out), and its IR check
-could not run on the committed bump model, which was still 1.0's and is
-now written from the 1.1 grid.
+could not run on the committed bump model, which was still 1.0's. Written
+again from the 1.1 grid, the model gives 0.85 % (VDD) and 1.34 % (VSS) of
+drop on that layout, against 2.5 %.
 Until the release run, the figures in the rest of this README and in the
 integration notes are 1.0's, except the integration notes' Release 1.1
 outline. Release 1.0 stays buildable from its commit.
