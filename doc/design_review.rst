@@ -573,5 +573,8 @@ the outcome names the run that was made and says what is still open.
      - serious
      - The router runs on the whole routed top from the hold stage's
        database, in a session of its own, keeping the routed nets.
-     - First run of the whole 1.1 flow: the failure (run record). The
-       whole-top route has not been shown on the 1.1 top. Open.
+     - First run of the whole 1.1 flow: the failure (run record). A trial
+       of the whole-top route on that run's placed hold buffers (6
+       threads, scratch) ended its first iteration after 19 min 51 s with
+       267 markers and still read 260 at 60 % of its second when the
+       session's time ran out; it is not shown to route. Open.

@@ -362,6 +362,14 @@ root's two loads, 60.0 ps at a split buffer of the output registers' gate)
 and the fabric port register ``u_fabric.phase_write_reg`` 59.0 ps from its
 clock's mean (50 at most). The other reports were not run.
 
+The hold stage now runs the router on the whole routed top from its
+placed database instead (design review DR40). A trial of that route on
+this run's placed hold buffers (``flow/eco_hold_route.tcl`` at 6 threads in
+a scratch folder) ended its first iteration after 19 min 51 s with 267
+markers, and read 260 at 60 % of its second iteration when it was stopped
+at the end of the session. An earlier start beside the top's sign-off run
+was stopped by the kernel's out-of-memory killer (13.4 GB).
+
 .. image:: mlse_lane_final_1_1.png
    :alt: Routed mlse_lane of the first run of the whole 1.1 flow, M2 to M7 of its GDS (flow/picture.py)
 

@@ -134,8 +134,9 @@ Release 1.1 (run record Release 1.1 outline: first runs):
   routing check fails on them and its LVS check on three shorts. The stage
   now runs the router on the whole routed top instead
   (`flow/eco_hold_route.tcl`); that route has not been shown clean on the
-  1.1 top (one trial was stopped by the kernel's out-of-memory killer
-  beside the top's sign-off run).
+  1.1 top: a trial on that run's placed hold buffers still read 260
+  markers in its second iteration when the session's time ran out, after
+  19 min 51 s for its first.
 * Clock latency report at TT (design review DR29, `signoff/pending` row
   `report-latency-TT`): 4 clock pins over 60 ps, up to 65.3 ps at the top
   trunk's quarter buffer `clktopquarter_0/A`, and the fabric root's two
