@@ -35,7 +35,7 @@ set_load 5 [get_ports -filter "direction == output" *]
 # insertion in the launching block. The minimum covers the later clock arrival
 # of the tile against the top at FF, so that hold buffers are placed inside
 # the tile.
-set pipeline_inputs [get_ports {x_in* tap_in* alpha_in* ovl_left* ovl_right* sym_prev*}]
+set pipeline_inputs [get_ports {x_in* tap_in* alpha_in* ovl_left* ovl_right*}]
 set_input_delay -clock lane_clk -max 550 $pipeline_inputs
 set_input_delay -clock lane_clk -min 110 $pipeline_inputs
 
@@ -50,7 +50,7 @@ set_input_delay -clock lane_clk -min 110 [get_ports pipe_en]
 # at the pin, tree included, so that a tile-to-tile path has 50 ps of top
 # wiring before the next tile's 550 ps input budget. Neighbours face each
 # other across a 2 um channel or the spine.
-set pipeline_outputs [get_ports {eq_now* eq_prev* sym_last* dec_out* stat_tap* stat_alpha* stat_err*}]
+set pipeline_outputs [get_ports {eq_now* eq_prev* dec_out* stat_tap* stat_alpha* stat_err*}]
 set_output_delay -clock lane_clk -max 500 $pipeline_outputs
 set_output_delay -clock lane_clk -min 0 $pipeline_outputs
 

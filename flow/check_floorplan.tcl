@@ -282,8 +282,8 @@ if {$design eq "mlse_tile"} {
     lane_clk bottom pipe_en bottom x_in bottom tap_in bottom alpha_in bottom
     stat_tap bottom stat_alpha bottom stat_err bottom dec_out bottom
     scan_en bottom scan_in bottom scan_out bottom
-    ovl_left left eq_now left sym_prev left
-    eq_prev right ovl_right right sym_last right
+    ovl_left left eq_now left
+    eq_prev right ovl_right right
   }
 
 } else {

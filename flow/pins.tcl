@@ -96,8 +96,8 @@ if {$design eq "mlse_tile"} {
   spread_pin_row $east_pins $spine_pin_layer bottom [expr {$clock_x + $clock_gap}] [expr {$die_width - 0.5}]
 
   # NEIGHBOUR EDGES
-  set west_pins [concat [interleave [port_bits ovl_left] [port_bits eq_now]] [port_bits sym_prev]]
-  set east_pins [concat [interleave [port_bits eq_prev] [port_bits ovl_right]] [port_bits sym_last]]
+  set west_pins [interleave [port_bits ovl_left] [port_bits eq_now]]
+  set east_pins [interleave [port_bits eq_prev] [port_bits ovl_right]]
   set band [expr {([llength $west_pins] - 1) * $side_pin_pitch}]
   set first [on_track $side_pin_layer [expr {($die_height - $band) / 2}]]
   place_pin_row $west_pins $side_pin_layer left $first $side_pin_pitch

@@ -10,7 +10,7 @@ module mlse_acs_stage #(
   input  logic [16*7-1:0] metrics_in,           // index 4b+p
   input  logic [15:0]     increments_in,
   input  logic [15:0]     negative_in,
-  input  logic [4*8-1:0]  survivors_in,         // state b at bits 8b+7:8b
+  input  logic [4*10-1:0] survivors_in,         // state b at bits 10b+9:10b
   input  logic [4*8-1:0]  products_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [12*8-1:0] samples_out,
@@ -18,7 +18,7 @@ module mlse_acs_stage #(
   output logic [16*7-1:0] metrics_out,
   output logic [15:0]     increments_out,
   output logic [15:0]     negative_out,
-  output logic [4*8-1:0]  survivors_out,
+  output logic [4*10-1:0] survivors_out,
   output logic [4*8-1:0]  products_out
 );
 
@@ -103,23 +103,25 @@ module mlse_acs_stage #(
     // SURVIVOR EXCHANGE
     // The newest symbol of a row is always the state itself, so it is not
     // stored. It appears one step later as that step's winner, and a slot is
-    // therefore written one step after the step that owns its position.
+    // therefore written one step after the step that owns its position. Slot 0
+    // holds position 3, the symbol ahead of the tile's first, which the
+    // decoder takes from the same path.
     for (genvar b = 0; b < 4; b++) begin : g_survivor
-      for (genvar m = 0; m < 4; m++) begin : g_slot
-        if (m == STEP - 6) begin : g_newest
+      for (genvar m = 0; m < 5; m++) begin : g_slot
+        if (m == STEP - 5) begin : g_newest
           logic [1:0] symbol;
           always_ff @(posedge clk) begin
             symbol <= winner[b];
           end
-          assign survivors_out[8*b+2*m +: 2] = symbol;
-        end else if (m < STEP - 6) begin : g_older
+          assign survivors_out[10*b+2*m +: 2] = symbol;
+        end else if (m < STEP - 5) begin : g_older
           logic [1:0] symbol;
           always_ff @(posedge clk) begin
-            symbol <= survivors_in[8*winner[b]+2*m +: 2];
+            symbol <= survivors_in[10*winner[b]+2*m +: 2];
           end
-          assign survivors_out[8*b+2*m +: 2] = symbol;
+          assign survivors_out[10*b+2*m +: 2] = symbol;
         end else begin : g_empty
-          assign survivors_out[8*b+2*m +: 2] = 2'b00;
+          assign survivors_out[10*b+2*m +: 2] = 2'b00;
         end
       end
     end

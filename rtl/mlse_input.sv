@@ -13,7 +13,6 @@ module mlse_input
   output logic [NUM_TILES-1:0][SAMPLE_BITS*WINDOW-1:0] tile_window,
   output logic                                         filled_wrap_eq,
   output logic                                         filled_taps,
-  output logic                                         filled_wrap_sym,
   output logic                                         filled_output,
   output logic                                         filled_alpha
 );
@@ -81,7 +80,6 @@ module mlse_input
       fill <= '0;
       filled_wrap_eq <= 1'b0;
       filled_taps <= 1'b0;
-      filled_wrap_sym <= 1'b0;
       filled_output <= 1'b0;
       filled_alpha <= 1'b0;
     end else begin
@@ -89,7 +87,6 @@ module mlse_input
       fill <= fill_next;
       filled_wrap_eq <= fill_next >= FILL_BITS'(FILL_WRAP_EQ);
       filled_taps <= fill_next >= FILL_BITS'(FILL_TAPS);
-      filled_wrap_sym <= fill_next >= FILL_BITS'(FILL_WRAP_SYM);
       filled_output <= fill_next >= FILL_BITS'(FILL_OUTPUT);
       filled_alpha <= fill_next >= FILL_BITS'(FILL_ALPHA);
     end

@@ -37,7 +37,6 @@ module mlse_lane
   logic [NUM_TILES-1:0][SAMPLE_BITS*WINDOW-1:0]    tile_window;
   logic                                            filled_wrap_eq;
   logic                                            filled_taps;
-  logic                                            filled_wrap_sym;
   logic                                            filled_output;
   logic                                            filled_alpha;
 
@@ -45,8 +44,6 @@ module mlse_lane
   logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] eq_prev;
   logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] ovl_left;
   logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] ovl_right;
-  logic [NUM_TILES-1:0][1:0]                        sym_last;
-  logic [NUM_TILES-1:0][1:0]                        sym_prev;
   logic [NUM_TILES-1:0][2*TILE_POSITIONS-1:0]       dec_out;
   logic [NUM_TILES-1:0][STAT_BITS*NUM_TAPS-1:0]     stat_tap;
   logic [NUM_TILES-1:0][STAT_BITS-1:0]              stat_alpha;
@@ -102,7 +99,6 @@ module mlse_lane
     .tile_window    (tile_window),
     .filled_wrap_eq (filled_wrap_eq),
     .filled_taps    (filled_taps),
-    .filled_wrap_sym(filled_wrap_sym),
     .filled_output  (filled_output),
     .filled_alpha   (filled_alpha)
   );
@@ -119,8 +115,6 @@ module mlse_lane
       .eq_prev   (eq_prev[i]),
       .ovl_left  (ovl_left[i]),
       .ovl_right (ovl_right[i]),
-      .sym_last  (sym_last[i]),
-      .sym_prev  (sym_prev[i]),
       .dec_out   (dec_out[i]),
       .stat_tap  (stat_tap[i]),
       .stat_alpha(stat_alpha[i]),
@@ -140,13 +134,10 @@ module mlse_lane
     .scan_en        (scan_en),
     .advance        (valid_west),
     .filled_wrap_eq (filled_wrap_eq),
-    .filled_wrap_sym(filled_wrap_sym),
     .eq_now         (eq_now),
     .eq_prev        (eq_prev),
-    .sym_last       (sym_last),
     .ovl_left       (ovl_left),
-    .ovl_right      (ovl_right),
-    .sym_prev       (sym_prev)
+    .ovl_right      (ovl_right)
   );
 
   // ADAPTATION

@@ -1,4 +1,4 @@
-// Exchange of equalized samples and decided symbols between neighbouring tiles.
+// Exchange of equalized samples between neighbouring tiles.
 module mlse_overlap
   import mlse_pkg::*;
 (
@@ -7,43 +7,29 @@ module mlse_overlap
   input  logic                                            scan_en,
   input  logic                                            advance,
   input  logic                                            filled_wrap_eq,
-  input  logic                                            filled_wrap_sym,
   // Only tile 0's stage F is used.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] eq_now,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] eq_prev,
-  input  logic [NUM_TILES-1:0][1:0]                        sym_last,
   output logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] ovl_left,
-  output logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] ovl_right,
-  output logic [NUM_TILES-1:0][1:0]                        sym_prev
+  output logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] ovl_right
 );
 
   localparam int LAST = NUM_TILES - 1;
 
   logic [EQ_BITS*TILE_POSITIONS-1:0] wrap_eq;
-  logic [1:0]                        wrap_sym;
   logic                              wrap_eq_enable;
-  logic                              wrap_sym_enable;
   logic                              wrap_eq_clk;
-  logic                              wrap_sym_clk;
 
-  // WRAP REGISTERS
+  // WRAP REGISTER
   assign wrap_eq_enable = (advance & filled_wrap_eq) | rst;
-  assign wrap_sym_enable = (advance & filled_wrap_sym) | rst;
 
   mlse_clock_gate u_wrap_eq_gate (
     .clk        (lane_clk),
     .enable     (wrap_eq_enable),
     .test_enable(scan_en),
     .gated_clk  (wrap_eq_clk)
-  );
-
-  mlse_clock_gate u_wrap_sym_gate (
-    .clk        (lane_clk),
-    .enable     (wrap_sym_enable),
-    .test_enable(scan_en),
-    .gated_clk  (wrap_sym_clk)
   );
 
   always_ff @(posedge wrap_eq_clk) begin
@@ -54,24 +40,14 @@ module mlse_overlap
     end
   end
 
-  always_ff @(posedge wrap_sym_clk) begin
-    if (rst) begin
-      wrap_sym <= '0;
-    end else begin
-      wrap_sym <= sym_last[LAST];
-    end
-  end
-
   // NEIGHBOUR WIRING
   // The last tile's right overlap is the next word's first samples, so it
   // comes from stage F of tile 0 and not from D1.
   for (genvar i = 0; i < NUM_TILES; i++) begin : gen_neighbour
     if (i == 0) begin : gen_first
       assign ovl_left[i] = wrap_eq;
-      assign sym_prev[i] = wrap_sym;
     end else begin : gen_inner
       assign ovl_left[i] = eq_prev[i-1];
-      assign sym_prev[i] = sym_last[i-1];
     end
 
     if (i == LAST) begin : gen_last

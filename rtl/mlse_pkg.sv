@@ -27,7 +27,6 @@ package mlse_pkg;
   localparam int FILL_BITS = 5;
   localparam int FILL_WRAP_EQ = 5;
   localparam int FILL_TAPS = 8;
-  localparam int FILL_WRAP_SYM = 19;
   localparam int FILL_OUTPUT = 21;
   localparam int FILL_ALPHA = 22;
 

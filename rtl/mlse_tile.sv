@@ -11,8 +11,6 @@ module mlse_tile
   output logic [EQ_BITS*TILE_POSITIONS-1:0]   eq_prev,
   input  logic [EQ_BITS*TILE_POSITIONS-1:0]   ovl_left,
   input  logic [EQ_BITS*TILE_POSITIONS-1:0]   ovl_right,
-  output logic [1:0]                          sym_last,
-  input  logic [1:0]                          sym_prev,
   output logic [2*TILE_POSITIONS-1:0]         dec_out,
   output logic [STAT_BITS*NUM_TAPS-1:0]       stat_tap,
   output logic [STAT_BITS-1:0]                stat_alpha,
@@ -33,7 +31,7 @@ module mlse_tile
   logic [EQ_BITS*TILE_POSITIONS-1:0]   equalized;
   logic [EQ_BITS*TILE_POSITIONS-1:0]   delayed;
   logic [2*TILE_POSITIONS-1:0]         slicer_symbols;
-  logic [2*TILE_POSITIONS-1:0]         decided;
+  logic [2*TILE_POSITIONS+1:0]         decided;
   logic [2*TILE_POSITIONS-1:0]         alpha_products;
 
   // Chains are stitched after placement.
@@ -111,11 +109,10 @@ module mlse_tile
     .eq_right      (ovl_right),
     .targets       (targets),
     .decided       (decided),
-    .alpha_products(alpha_products),
-    .sym_last      (sym_last)
+    .alpha_products(alpha_products)
   );
 
-  // SEL2, NB, DEC STATISTICS AND DECODER
+  // SEL2, DEC STATISTICS AND DECODER
   mlse_decision u_decision (
     .clk           (lane_clk),
     .pipe_en       (pipe_en),
@@ -123,7 +120,6 @@ module mlse_tile
     .decided       (decided),
     .alpha_products(alpha_products),
     .slicer_symbols(slicer_symbols),
-    .sym_prev      (sym_prev),
     .stat_alpha    (stat_alpha),
     .stat_err      (stat_err),
     .dec_out       (dec_out)

@@ -7,9 +7,8 @@ module mlse_trellis (
   input  logic [31:0]     eq_own,
   input  logic [31:0]     eq_right,
   input  logic [16*8-1:0] targets,           // t(b, p) at index 4b+p
-  output logic [7:0]      decided,
-  output logic [7:0]      alpha_products,
-  output logic [1:0]      sym_last
+  output logic [9:0]      decided,           // positions 3 to 7
+  output logic [7:0]      alpha_products
 );
 
   localparam int STEPS = 12;
@@ -21,7 +20,7 @@ module mlse_trellis (
   logic [16*7-1:0] metrics [STEPS+1];
   logic [15:0]     increments [STEPS+1];
   logic [15:0]     negative [STEPS+1];
-  logic [4*8-1:0]  survivors [STEPS+1];
+  logic [4*10-1:0] survivors [STEPS+1];
   logic [4*8-1:0]  products [STEPS+1];
 
   // CLOCK GATES
@@ -75,7 +74,7 @@ module mlse_trellis (
 
   // BEST END STATE
   logic [1:0] best_state;
-  logic [7:0] decided_register;
+  logic [9:0] decided_register;
   logic [7:0] product_register;
 
   mlse_min4 #(
@@ -88,12 +87,11 @@ module mlse_trellis (
   );
 
   always_ff @(posedge stage_clk[STEPS+1]) begin
-    decided_register <= survivors[STEPS][8*best_state +: 8];
+    decided_register <= survivors[STEPS][10*best_state +: 10];
     product_register <= products[STEPS][8*best_state +: 8];
   end
 
   assign decided = decided_register;
   assign alpha_products = product_register;
-  assign sym_last = decided_register[7:6];
 
 endmodule

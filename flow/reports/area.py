@@ -18,7 +18,7 @@ FLOP_UNITS = [
     (r"g_step\[1\]\.u_acs_stage\.g_start\.", "acs", "first_distance"),
     (r"u_acs_stage\.g_step\.g_state\[[0-9]+\]\.path_metric|u_adder\.(left|bit_propagate)", "acs", "acs"),
     (r"u_acs_stage\.(g_step\.g_survivor|survivors_in)|u_acs_stage\.(g_step\.g_product|products_in)"
-     r"|^decided\[|^alpha_products\[|^sym_last\[", "survivors", "survivors"),
+     r"|^decided\[|^alpha_products\[", "survivors", "survivors"),
 ]
 
 # UNITS OF A HIERARCHICAL MODULE

@@ -17,8 +17,6 @@ module mlse_tile_flush_tb;
   logic [EQ_BITS*TILE_POSITIONS-1:0] eq_prev;
   logic [EQ_BITS*TILE_POSITIONS-1:0] ovl_left = '0;
   logic [EQ_BITS*TILE_POSITIONS-1:0] ovl_right = '0;
-  logic [1:0]                        sym_last;
-  logic [1:0]                        sym_prev = '0;
   logic [2*TILE_POSITIONS-1:0]       dec_out;
   logic [STAT_BITS*NUM_TAPS-1:0]     stat_tap;
   logic [STAT_BITS-1:0]              stat_alpha;
@@ -37,8 +35,6 @@ module mlse_tile_flush_tb;
     .eq_prev   (eq_prev),
     .ovl_left  (ovl_left),
     .ovl_right (ovl_right),
-    .sym_last  (sym_last),
-    .sym_prev  (sym_prev),
     .dec_out   (dec_out),
     .stat_tap  (stat_tap),
     .stat_alpha(stat_alpha),
