@@ -44,6 +44,8 @@ module mlse_lms
   logic [TOTAL_ERR_BITS-1:0]                       r2_err;
   logic [NUM_TAPS-1:0][STEP_BITS-1:0]              r2_tap_step;
   logic [STEP_BITS-1:0]                            r2_alpha_step;
+  logic [NUM_TAPS-1:0]                             r2_tap_round;
+  logic                                            r2_alpha_round;
   logic [NUM_TAPS-1:0][TOTAL_BITS-1:0]             step_tap_source;
   logic [TOTAL_BITS-1:0]                           step_alpha_source;
   logic [ALPHA_ACC_BITS-1:0]                       alpha_acc;
@@ -146,7 +148,10 @@ module mlse_lms
   // The shift by the step size is done here and not in the accumulator loop,
   // which it would not fit. A command that changes a step size re-shifts the
   // held sum in its own cycle, so the next update sees the new size exactly as
-  // if the shift were done in A.
+  // if the shift were done in A. The arithmetic shift rounds toward minus
+  // infinity, which for step sizes above 10 would bias a statistic that
+  // averages zero. The round bit turns a negative inexact step toward zero
+  // and enters the accumulator adder as its carry.
   assign step_enable = advance | command_perform;
   assign step_tap_source = advance ? total_tap : r2_tap;
   assign step_alpha_source = advance ? total_alpha : r2_alpha;
@@ -161,8 +166,12 @@ module mlse_lms
   always_ff @(posedge step_clk) begin
     for (int k = 0; k < NUM_TAPS; k++) begin
       r2_tap_step[k] <= $signed({step_tap_source[k], {ACC_FRACTION{1'b0}}}) >>> mu_tap_next;
+      r2_tap_round[k] <= step_tap_source[k][TOTAL_BITS-1]
+                       & (({step_tap_source[k], {ACC_FRACTION{1'b0}}} & ((STEP_BITS'(1) << mu_tap_next) - STEP_BITS'(1))) != '0);
     end
     r2_alpha_step <= $signed({step_alpha_source, {ACC_FRACTION{1'b0}}}) >>> mu_alpha_next;
+    r2_alpha_round <= step_alpha_source[TOTAL_BITS-1]
+                    & (({step_alpha_source, {ACC_FRACTION{1'b0}}} & ((STEP_BITS'(1) << mu_alpha_next) - STEP_BITS'(1))) != '0);
   end
 
   // UPDATE ENABLES
@@ -191,7 +200,8 @@ module mlse_lms
     logic                    overflow;
     logic [TAP_ACC_BITS-1:0] updated;
 
-    assign difference = {{2{tap_acc[TAP_ACC_BITS-1]}}, tap_acc} - {r2_tap_step[k][STEP_BITS-1], r2_tap_step[k]};
+    assign difference = {{2{tap_acc[TAP_ACC_BITS-1]}}, tap_acc} - {r2_tap_step[k][STEP_BITS-1], r2_tap_step[k]}
+                      - WIDE_BITS'(r2_tap_round[k]);
     assign overflow = (difference[WIDE_BITS-1:TAP_ACC_BITS-1] != '0) & (difference[WIDE_BITS-1:TAP_ACC_BITS-1] != '1);
     assign updated = overflow ? {difference[WIDE_BITS-1], {(TAP_ACC_BITS-1){~difference[WIDE_BITS-1]}}} : difference[TAP_ACC_BITS-1:0];
 
@@ -214,7 +224,8 @@ module mlse_lms
   logic alpha_high;
   logic [ALPHA_ACC_BITS-1:0] alpha_updated;
 
-  assign alpha_sum = {{(WIDE_BITS-ALPHA_ACC_BITS){1'b0}}, alpha_acc} + {r2_alpha_step[STEP_BITS-1], r2_alpha_step};
+  assign alpha_sum = {{(WIDE_BITS-ALPHA_ACC_BITS){1'b0}}, alpha_acc} + {r2_alpha_step[STEP_BITS-1], r2_alpha_step}
+                   + WIDE_BITS'(r2_alpha_round);
 
   assign alpha_low = alpha_sum[WIDE_BITS-1];
   assign alpha_high = alpha_sum[WIDE_BITS-2:ALPHA_ACC_BITS] != '0;
