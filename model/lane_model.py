@@ -104,6 +104,12 @@ def min_of_four(values, less):
     return np.where(less(high_value, low_value), high, low)
 
 
+def lms_step(statistic, mu):
+    # Rounded toward zero, so that a statistic averaging zero leaves the accumulator in place.
+    value = int(statistic) << ACC_FRACTION
+    return value >> mu if value >= 0 else -(-value >> mu)
+
+
 def branch_metric(sample, target):
     return np.minimum(np.abs(sample - target), BRANCH_MAX)
 
@@ -318,11 +324,10 @@ class Lane:
         alpha_accumulator = self.alpha_accumulator
         error_count = self.error_count
         if self.fill >= STAGE["R2_TAP"] and not self.freeze:
-            tap_accumulator = [min(max(acc - ((int(s) << ACC_FRACTION) >> self.mu_tap), TAP_ACC_MIN), TAP_ACC_MAX)
+            tap_accumulator = [min(max(acc - lms_step(s, self.mu_tap), TAP_ACC_MIN), TAP_ACC_MAX)
                                for acc, s in zip(self.tap_accumulator, self.r2_tap)]
         if self.fill >= STAGE["R2_ALPHA"] and not self.freeze:
-            alpha_accumulator = min(max(alpha_accumulator + ((self.r2_alpha << ACC_FRACTION) >> self.mu_alpha), 0),
-                                    ALPHA_ACC_MAX)
+            alpha_accumulator = min(max(alpha_accumulator + lms_step(self.r2_alpha, self.mu_alpha), 0), ALPHA_ACC_MAX)
         if self.fill >= STAGE["R2_ALPHA"]:
             error_count = min(error_count + self.r2_err, COUNT_MAX)
 

@@ -1,6 +1,8 @@
 import copy
+import math
 import re
 import sys
+from fractions import Fraction
 from multiprocessing import Pool
 from pathlib import Path
 
@@ -11,8 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_cases  # noqa: E402
 from channel import DELAY, GAIN, SHORT_REACH, Channel  # noqa: E402
-from lane_model import (EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_TAPS, LEVEL_SIGN, NUM_TAPS, PACKAGE, STAGE,  # noqa: E402
-                        WORD_SAMPLES, Lane, metric_less, min_of_four, pack_symbols, round_saturate,
+from lane_model import (ACC_FRACTION, EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_TAPS, LEVEL_SIGN, NUM_TAPS,  # noqa: E402
+                        PACKAGE, STAGE, WORD_SAMPLES, Lane, metric_less, min_of_four, pack_symbols, round_saturate,
                         targets, unpack_samples, unpack_symbols, unsigned_less)
 
 
@@ -171,6 +173,43 @@ def test_tap_loop_latency():
             break
     assert latency == 9
     assert latency <= 11
+
+
+def wrong_symbols(outputs, channel, first=1):
+    decided = np.array([unpack_symbols(output) for output in outputs[first:]]).ravel()
+    sent = channel.gray(WORD_SAMPLES * first - DELAY, decided.size)
+    return np.flatnonzero(decided != sent) + WORD_SAMPLES * first
+
+
+def test_steps_round_toward_zero():
+    # Each statistic from -32 to 31 at every step size, through the accumulators of a full pipeline
+    lane = Lane()
+    lane.fill = STAGE["R2_ALPHA"]
+    for mu in range(16):
+        lane.apply(False, mu, mu)
+        for statistic in range(-32, 32):
+            step = math.trunc(Fraction(statistic << ACC_FRACTION, 1 << mu))
+            lane.tap_accumulator = [0] * NUM_TAPS
+            lane.alpha_accumulator = 1 << 15
+            lane.r2_tap = np.full(NUM_TAPS, statistic)
+            lane.r2_alpha = statistic
+            lane.advance(np.zeros(WORD_SAMPLES, dtype=np.int64))
+            assert lane.tap_accumulator == [-step] * NUM_TAPS, (mu, statistic)
+            assert lane.alpha_accumulator == (1 << 15) + step, (mu, statistic)
+
+
+def test_slowest_steps_hold_a_matched_channel():
+    # Precoded stream through 1 + 0.25D, which the reset taps and alpha 16 match exactly.
+    channel = Channel(13, (0.0, 1.0, 0.25), noise=1.5)
+    lane = Lane()
+    lane.load(INIT_TAPS, 16, False, 15, 15)
+    outputs = [output for output in map(lane.advance, channel.words(3000)) if output is not None]
+    taps, alpha, _ = lane.snapshot()
+    wrong = wrong_symbols(outputs, channel).size
+    drift = [acc - (tap << ACC_FRACTION) for acc, tap in zip(lane.tap_accumulator, INIT_TAPS)]
+    drift.append(lane.alpha_accumulator - (16 << ACC_FRACTION))
+    assert (taps, alpha, wrong) == (INIT_TAPS, 16, 0)
+    assert max(abs(value) for value in drift) < 1 << (ACC_FRACTION - 2), drift
 
 
 def channel_alpha(start, words=400, noise=3.0, true_alpha=16):
