@@ -57,12 +57,13 @@ FILL_MAX = (1 << PACKAGE["FILL_BITS"]) - 1
 WINDOW_STEPS = 12
 FIRST_OWN_STEP = 5
 LAST_OWN_STEP = 8
+PATH_POSITIONS = TILE_POSITIONS + 1  # b[4i-1] to b[4i+3]
 GROUPS = 4
 
 # Position of each register in valid-word time: word w sits there after advance w + stage.
 STAGE = {"X": 1, "T": 1, "TL": 2, "P1": 2, "P2": 3, "F": 4, "D1": 5, "S1": 5, "C": 6,
          "W": 6, **{f"A{j}": 6 + j for j in range(1, 13)}, "SEL": 19, "SEL2": 20,
-         "NB": 20, "DEC": 21, "R1_TAP": 7, "R2_TAP": 8, "R1_ALPHA": 21, "R2_ALPHA": 22}
+         "DEC": 21, "R1_TAP": 7, "R2_TAP": 8, "R1_ALPHA": 21, "R2_ALPHA": 22}
 
 GRAY = np.array([0, 1, 3, 2])
 LEVEL_SIGN = np.array([-1, -1, 1, 1])
@@ -176,15 +177,14 @@ class Lane:
         self.a_metric = make(0, METRIC_MASK, (stages, tiles, 4))
         self.a_branch = make(0, BRANCH_MAX, (stages, tiles, 4, 4))
         self.a_branch_sign = make(-1, 1, (stages, tiles, 4, 4))
-        self.a_survivor = make(0, 3, (stages, tiles, 4, positions))
+        self.a_survivor = make(0, 3, (stages, tiles, 4, PATH_POSITIONS))
         self.a_product = make(-1, 1, (stages, tiles, 4, positions))
         self.a_window = make(EQ_MIN, EQ_MAX, (stages, tiles, 12))
         self.a_slicer = make(0, 3, (stages, tiles, positions))
-        self.sel_symbol = make(0, 3, (tiles, positions))
+        self.sel_symbol = make(0, 3, (tiles, PATH_POSITIONS))
         self.sel_product = make(-1, 1, (tiles, positions))
         self.sel_slicer = make(0, 3, (tiles, positions))
-        self.sel2_symbol = make(0, 3, (tiles, positions))
-        self.nb = make(0, 3, tiles)
+        self.sel2_symbol = make(0, 3, (tiles, PATH_POSITIONS))
         self.stat_alpha = make(-8, 7, tiles)
         self.stat_err = make(0, 7, tiles)
         self.dec = make(0, 3, (tiles, positions))
@@ -201,7 +201,6 @@ class Lane:
         self.fill = 0
         self.tail = np.zeros(NUM_TAPS - 1, dtype=np.int64)
         self.wrap_eq = np.zeros(TILE_POSITIONS, dtype=np.int64)
-        self.wrap_sym = 0
         self.tap_accumulator = [tap << ACC_FRACTION for tap in INIT_TAPS]
         self.alpha_accumulator = INIT_ALPHA << ACC_FRACTION
         self.error_count = 0
@@ -276,12 +275,13 @@ class Lane:
         candidates = (self.a_metric[:-1, :, None, :] + self.a_branch[:-1]) & METRIC_MASK
         winner = min_of_four(candidates, metric_less)
         metric = np.take_along_axis(candidates, winner[..., None], axis=-1)[..., 0]
-        rows = np.broadcast_to(winner[..., None], winner.shape + (TILE_POSITIONS,))
+        rows = np.broadcast_to(winner[..., None], winner.shape + (PATH_POSITIONS,))
         survivor = np.take_along_axis(self.a_survivor[:-1], rows, axis=2)
-        product = np.take_along_axis(self.a_product[:-1], rows, axis=2)
+        product = np.take_along_axis(self.a_product[:-1], rows[..., :TILE_POSITIONS], axis=2)
         branch_sign = np.take_along_axis(self.a_branch_sign[:-1], winner[..., None], axis=-1)[..., 0]
+        survivor[FIRST_OWN_STEP - 2, :, :, 0] = winner[FIRST_OWN_STEP - 2]
         for j in range(FIRST_OWN_STEP, LAST_OWN_STEP + 1):
-            survivor[j - 2, :, :, j - FIRST_OWN_STEP] = step_symbol
+            survivor[j - 2, :, :, j - FIRST_OWN_STEP + 1] = step_symbol
             product[j - 2, :, :, j - FIRST_OWN_STEP] = branch_sign[j - 2] * LEVEL_SIGN[winner[j - 2]]
 
         # A1 to A11: branch metrics of the next step
@@ -302,14 +302,11 @@ class Lane:
         sel_symbol = self.a_survivor[-1][np.arange(tiles), end_state]
         sel_product = self.a_product[-1][np.arange(tiles), end_state]
         sel_slicer = self.a_slicer[-1]
-        wrap_sym = int(self.sel_symbol[-1, -1]) if self.fill >= STAGE["SEL"] else self.wrap_sym
 
-        # SEL2, NB and DEC
-        nb = np.concatenate([[self.wrap_sym], self.sel_symbol[:-1, -1]])
+        # SEL2 and DEC
         stat_alpha = self.sel_product.sum(axis=1)
-        stat_err = (self.sel_slicer != self.sel_symbol).sum(axis=1)
-        previous = np.concatenate([self.nb[:, None], self.sel2_symbol[:, :-1]], axis=1)
-        dec = GRAY[(self.sel2_symbol + previous) % 4]
+        stat_err = (self.sel_slicer != self.sel_symbol[:, 1:]).sum(axis=1)
+        dec = GRAY[(self.sel2_symbol[:, 1:] + self.sel2_symbol[:, :-1]) % 4]
 
         # R1 and R2
         r1_tap = self.c_stat.reshape(GROUPS, -1, NUM_TAPS).sum(axis=1)
@@ -346,10 +343,10 @@ class Lane:
         self.c_symbol, self.c_stat, self.w, self.wrap_eq = c_symbol, c_stat, w, wrap_eq
         self.a_metric, self.a_branch, self.a_branch_sign = a_metric, a_branch, a_branch_sign
         self.a_survivor, self.a_product, self.a_window, self.a_slicer = a_survivor, a_product, window, a_slicer
-        (self.sel_symbol, self.sel_product, self.sel_slicer, self.wrap_sym,
-         self.sel2_symbol, self.nb, self.stat_alpha, self.stat_err, self.dec) = (
-            sel_symbol, sel_product, sel_slicer, wrap_sym,
-            self.sel_symbol, nb, stat_alpha, stat_err, dec)
+        (self.sel_symbol, self.sel_product, self.sel_slicer,
+         self.sel2_symbol, self.stat_alpha, self.stat_err, self.dec) = (
+            sel_symbol, sel_product, sel_slicer,
+            self.sel_symbol, stat_alpha, stat_err, dec)
         self.r1_tap, self.r1_alpha, self.r1_err = r1_tap, r1_alpha, r1_err
         self.r2_tap, self.r2_alpha, self.r2_err = r2_tap, r2_alpha, r2_err
         self.tap_accumulator, self.alpha_accumulator, self.error_count = tap_accumulator, alpha_accumulator, error_count

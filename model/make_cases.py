@@ -5,8 +5,8 @@ import numpy as np
 
 from channel import LONG_REACH, SHORT_REACH, Channel
 from lane_model import (ALPHA_ACC_MAX, EQ_MAX, EQ_MIN, FIRST_OWN_STEP, INIT_ALPHA, INIT_MU_ALPHA, INIT_MU_TAP,
-                        INIT_TAPS, LAST_OWN_STEP, METRIC_MASK, NUM_TAPS, NUM_TILES, PACKAGE, SAMPLE_MAX, SAMPLE_MIN,
-                        STAGE, TAP_ACC_MAX, TAP_ACC_MIN, TILE_POSITIONS, WINDOW_STEPS, WORD_SAMPLES, Lane,
+                        INIT_TAPS, LAST_OWN_STEP, METRIC_MASK, NUM_TAPS, NUM_TILES, PACKAGE, PATH_POSITIONS,
+                        SAMPLE_MAX, SAMPLE_MIN, STAGE, TAP_ACC_MAX, TAP_ACC_MIN, WINDOW_STEPS, WORD_SAMPLES, Lane,
                         branch_metric, metric_less, min_of_four, pack_samples, round_saturate, targets)
 
 CASES_PATH = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -305,15 +305,16 @@ def main_tap_only(value):
 
 # TRELLIS WINDOWS
 
-# Own decisions of the trellis for windows of FFE outputs, with the candidates and the state entering each step.
-# forced = (step, state, predecessors) overrides the compares of one state, and entry starts at that step.
+# Best path of the trellis (b[4i-1] to b[4i+3]) for windows of FFE outputs, with the candidates and the state
+# entering each step. forced = (step, state, predecessors) overrides the compares of one state, and entry starts
+# at that step.
 def window_decisions(windows, alpha, forced=None, entry=None):
     count = len(windows)
     table = targets(np.full(count, alpha))
     if entry is None:
         first = 2
         metric = branch_metric(windows[:, 0, None, None], table).min(axis=-1)
-        survivor = np.zeros((count, 4, TILE_POSITIONS), dtype=np.int64)
+        survivor = np.zeros((count, 4, PATH_POSITIONS), dtype=np.int64)
     else:
         first = forced[0]
         metric, survivor = entry
@@ -329,8 +330,10 @@ def window_decisions(windows, alpha, forced=None, entry=None):
             winner[:, forced[1]] = forced[2]
         metric = candidate[rows, np.arange(4)[None, :], winner]
         survivor = survivor[rows, winner]
+        if step == FIRST_OWN_STEP:
+            survivor[:, :, 0] = winner
         if FIRST_OWN_STEP <= step <= LAST_OWN_STEP:
-            survivor[:, :, step - FIRST_OWN_STEP] = np.arange(4)
+            survivor[:, :, step - FIRST_OWN_STEP + 1] = np.arange(4)
     best = min_of_four(metric, metric_less)
     return survivor[np.arange(count), best], candidates, entries
 

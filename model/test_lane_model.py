@@ -13,9 +13,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_cases  # noqa: E402
 from channel import DELAY, GAIN, SHORT_REACH, Channel  # noqa: E402
-from lane_model import (ACC_FRACTION, EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_TAPS, LEVEL_SIGN, NUM_TAPS,  # noqa: E402
-                        PACKAGE, STAGE, WORD_SAMPLES, Lane, metric_less, min_of_four, pack_symbols, round_saturate,
-                        targets, unpack_samples, unpack_symbols, unsigned_less)
+from lane_model import (ACC_FRACTION, EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_MU_ALPHA, INIT_MU_TAP, INIT_TAPS,  # noqa: E402
+                        LEVEL_SIGN, NUM_TAPS, PACKAGE, STAGE, WORD_SAMPLES, Lane, metric_less, min_of_four,
+                        pack_symbols, round_saturate, targets, unpack_samples, unpack_symbols, unsigned_less)
 
 
 # ARITHMETIC
@@ -61,7 +61,6 @@ def test_target_range():
 def test_package_fill_thresholds_match_stages():
     assert PACKAGE["FILL_WRAP_EQ"] == STAGE["D1"]
     assert PACKAGE["FILL_TAPS"] == STAGE["R2_TAP"]
-    assert PACKAGE["FILL_WRAP_SYM"] == STAGE["SEL"]
     assert PACKAGE["FILL_OUTPUT"] == STAGE["DEC"]
     assert PACKAGE["FILL_ALPHA"] == STAGE["R2_ALPHA"]
     assert len(INIT_TAPS) == NUM_TAPS
@@ -76,15 +75,17 @@ def direct_window(window, alpha):
         return min(abs(sample - int(table[b, p])), 127)
 
     metric = [min(branch(window[0], b, p) for p in range(4)) for b in range(4)]
-    rows = [[0] * 4 for _ in range(4)]
+    rows = [[0] * 5 for _ in range(4)]
     for step in range(2, 13):
         new_metric, new_rows = [], []
         for b in range(4):
             candidates = [(metric[p] + branch(window[step - 1], b, p)) % 512 for p in range(4)]
             winner = int(min_of_four(candidates, metric_less))
             row = list(rows[winner])
+            if step == 5:
+                row[0] = winner
             if 5 <= step <= 8:
-                row[step - 5] = b
+                row[step - 4] = b
             new_metric.append(candidates[winner])
             new_rows.append(row)
         metric, rows = new_metric, new_rows
@@ -103,17 +104,31 @@ def test_frozen_pipeline_matches_direct_computation():
     equalized = [int(round_saturate(sum(taps[k] * int(stream[n + NUM_TAPS - 1 - k]) for k in range(NUM_TAPS))))
                  for n in range(words.size)]
     padded = [0] * 4 + equalized
-    previous = 0
     for w, output in enumerate(outputs):
-        decided = []
-        for i in range(16):
-            decided += direct_window(padded[64 * w + 4 * i:64 * w + 4 * i + 12], alpha)
         codes = []
-        for symbol in decided:
-            codes.append([0, 1, 3, 2][(symbol + previous) % 4])
-            previous = symbol
+        for i in range(16):
+            path = direct_window(padded[64 * w + 4 * i:64 * w + 4 * i + 12], alpha)
+            codes += [[0, 1, 3, 2][(path[m + 1] + path[m]) % 4] for m in range(4)]
         assert output == pack_symbols(codes), w
     assert len(outputs) == len(words) - 21
+
+
+def wrong_symbols(outputs, channel, first=1):
+    decided = np.array([unpack_symbols(output) for output in outputs[first:]]).ravel()
+    sent = channel.gray(WORD_SAMPLES * first - DELAY, decided.size)
+    return np.flatnonzero(decided != sent) + WORD_SAMPLES * first
+
+
+@pytest.mark.parametrize("noise", [0.0, 1.0])
+def test_duobinary_paths_decode_across_tiles(noise):
+    # On 1 + D at alpha 63 the targets t(1, 2) and t(2, 1) coincide, so neighbouring windows can choose different
+    # paths of equal metric. Each tile has to decode b[4i-1] from its own path.
+    channel = Channel(14, (0.0, 1.0, 1.0), noise=noise)
+    lane = Lane()
+    lane.load(INIT_TAPS, 63, True, INIT_MU_TAP, INIT_MU_ALPHA)
+    outputs = [output for output in map(lane.advance, channel.words(2400)) if output is not None]
+    wrong = wrong_symbols(outputs, channel)
+    assert wrong.size == 0, f"{wrong.size} wrong, at word positions {np.unique(wrong % WORD_SAMPLES).tolist()}"
 
 
 # START STATE
@@ -173,12 +188,6 @@ def test_tap_loop_latency():
             break
     assert latency == 9
     assert latency <= 11
-
-
-def wrong_symbols(outputs, channel, first=1):
-    decided = np.array([unpack_symbols(output) for output in outputs[first:]]).ravel()
-    sent = channel.gray(WORD_SAMPLES * first - DELAY, decided.size)
-    return np.flatnonzero(decided != sent) + WORD_SAMPLES * first
 
 
 def test_steps_round_toward_zero():
