@@ -3,11 +3,12 @@ from pathlib import Path
 
 import numpy as np
 
-from channel import LONG_REACH, SHORT_REACH, Channel
+from channel import DELAY, LONG_REACH, SHORT_REACH, Channel
 from lane_model import (ALPHA_ACC_MAX, EQ_MAX, EQ_MIN, FIRST_OWN_STEP, INIT_ALPHA, INIT_MU_ALPHA, INIT_MU_TAP,
                         INIT_TAPS, LAST_OWN_STEP, METRIC_MASK, NUM_TAPS, NUM_TILES, PACKAGE, PATH_POSITIONS,
                         SAMPLE_MAX, SAMPLE_MIN, STAGE, TAP_ACC_MAX, TAP_ACC_MIN, WINDOW_STEPS, WORD_SAMPLES, Lane,
-                        branch_metric, metric_less, min_of_four, pack_samples, round_saturate, targets)
+                        branch_metric, metric_less, min_of_four, pack_samples, round_saturate, targets,
+                        unpack_symbols)
 
 CASES_PATH = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -695,6 +696,28 @@ def ties():
     return case
 
 
+def tile_boundary():
+    case = Case("tile_boundary")
+    channel = Channel(1212, (0.0, 1.0, 1.0), noise=0.0)
+    generator = np.random.default_rng(1213)
+
+    # At alpha 63 the targets t(1, 2) and t(2, 1) coincide, so neighbouring windows can take different paths
+    # of equal metric. adc_valid is low in about 5 % of cycles.
+    case.load(list(INIT_TAPS), 63, True, INIT_MU_TAP, INIT_MU_ALPHA)
+    outputs = []
+    for samples in channel.words(300):
+        if generator.random() < 0.05:
+            case.gap(1)
+        output = case.word(samples)
+        if output is not None:
+            outputs.append(output)
+    decided = np.array([unpack_symbols(output) for output in outputs[1:]]).ravel()
+    assert (decided == channel.gray(WORD_SAMPLES - DELAY, decided.size)).all(), "tile_boundary: wrong symbol"
+    case.gap(8)
+    case.check_snapshot()
+    return case
+
+
 def scan_gates():
     case = Case("scan_gates")
     channel = Channel(1111, SHORT_REACH, noise=0.7)
@@ -726,7 +749,7 @@ def scan_gates():
 
 
 CASES = [workload, dropout, adapt, saturate, ahb, lane_reset, fabric_reset, both_reset, random_samples, ties,
-         scan_gates]
+         scan_gates, tile_boundary]
 
 README = """\
 Test cases
@@ -767,6 +790,7 @@ PURPOSE = {
     "random_samples": "uniform random samples with random frozen taps and with small adapting taps, for every slicer and compare outcome",
     "ties": "every FFE output value at every position with frozen targets, trellis windows that turn on one compare",
     "scan_gates": "scan_en stretches in traffic, where every clock gate loads and dec_data moves without dec_valid, then both resets",
+    "tile_boundary": "precoded stream through 1+D without noise at alpha 63 and frozen, where the windows of neighbouring tiles take different paths",
 }
 
 
