@@ -53,8 +53,12 @@ is produced for pipeline contents from before the reset. Throughput is 64
 symbols for every valid input word.
 
 Output symbol k of word w is the Gray code of
-``(b[64w+k] + b[64w+k-1]) mod 4``, where b is the trellis decision of the
-symbol index at stream position ``64w+k`` and ``b[-1] = 0`` after reset.
+``(b[64w+k] + b[64w+k-1]) mod 4``, where b is the symbol index at stream
+position ``64w+k``. Both symbols are taken from the survivor path that
+decides positions ``64w+4i`` to ``64w+4i+3`` of tile i = ``k/4`` (integer
+division), so at the first position of a tile ``b[64w+k-1]`` can differ
+from the previous tile's decision. For the first word after a lane reset
+that path starts from zero equalized samples ahead of the word.
 
 Registers
 ---------
@@ -68,7 +72,7 @@ address    name             access  reset        contents
 0x000      ``ID``           RO      see below    31:16 0x4D4C, 15:8 version 1, 7:0 ``NUM_TAPS``
 0x004      ``CTRL``         RW      0x0000_0670  0 ``FREEZE``, 7:4 ``MU_TAP``, 11:8 ``MU_ALPHA``
 0x008      ``COMMAND``      WO      reads 0      0 ``LOAD``, 1 ``APPLY``, 2 ``CLEAR``, 3 ``SNAPSHOT``
-0x00C      ``STATUS``       RO      0            0 ``CMD_BUSY``, 1 ``SNAP_BUSY``, 2 ``LANE_RESET``,
+0x00C      ``STATUS``       RO      see below    0 ``CMD_BUSY``, 1 ``SNAP_BUSY``, 2 ``LANE_RESET``,
                                                  3 ``SNAP_VALID``
 0x010      ``INIT_ALPHA``   RW      16           5:0 initial ``a``
 0x014      ``SNAP_ALPHA``   RO      0            5:0 ``a`` at the last snapshot
@@ -79,6 +83,10 @@ address    name             access  reset        contents
 
 k runs from 0 to ``NUM_TAPS``-1. ``INIT_TAP[1]`` resets to 48 and every
 other initial tap to 0. Unused bits read 0 and are ignored on writes.
+A fabric reset clears every ``STATUS`` bit except ``LANE_RESET``, which
+follows ``lane_rst_n`` two ``fabric_clk`` edges late also during and right
+after a fabric reset. A busy bit can stay 1 after a fabric reset until the
+lane's acknowledge has fallen (specification, Fabric reset alone).
 
 The lane's own reset values are the register file's: taps as the
 ``INIT_TAP`` reset values, ``a`` = 16, ``FREEZE`` 0, ``MU_TAP`` 7,
@@ -112,7 +120,7 @@ OKAY has zero wait states, except for a write to ``COMMAND``. ERROR takes
 two cycles: ``ahb_hresp`` is 1 in both, ``ahb_hreadyout`` is 0 in the first
 and 1 in the second. A transfer that gets ERROR has no effect.
 
-A write to ``COMMAND`` always takes one wait state (``ahb_hreadyout`` 0,
+A 32-bit, word-aligned write to ``COMMAND`` takes one wait state (``ahb_hreadyout`` 0,
 ``ahb_hresp`` 0) before its OKAY or its two ERROR cycles. Its outcome
 depends on the written data, which arrives in the data phase, and deciding
 it in the same cycle would put an input-to-output path through the slave
@@ -151,8 +159,8 @@ lane reset while a snapshot is in flight            the snapshot completes with 
                                                     before the reset or from after it
 fabric reset while a command is in flight           performed if the lane had seen the request,
                                                     otherwise dropped; no snapshot data is kept
-transfer in the first cycles after fabric reset     held with ``ahb_hreadyout`` low until the
-                                                    internal reset ends, then completed
+transfer whose data phase begins in fabric reset    OKAY, no effect; ``ahb_hreadyout`` is high
+                                                    throughout the reset
 ``adc_valid`` in the first two cycles after lane    ignored
 reset
 ==================================================  ================================================
@@ -172,9 +180,11 @@ running. Edges are counted from the first rising edge that samples the
 pin low, or high, as edge 1. After ``lane_rst_n`` falls, ``dec_valid`` is 0
 from edge 3 on, and words taken at edges 1 and 2 are lost with the rest of
 the pipeline. After it rises, words at edges 1 and 2 are ignored and edge 3
-can take the first word. A transfer whose address phase falls between edge
-3 after ``fabric_rst_n`` falls and edge 2 after it rises is held with
-``ahb_hreadyout`` low and completes after edge 3.
+can take the first word. A transfer whose address phase is sampled from
+edge 2 after ``fabric_rst_n`` falls to edge 1 after it rises is answered
+OKAY with no effect, and one sampled at edge 2 after the rise gets its
+usual response. ``ahb_hreadyout`` is high from edge 2 after the fall until
+a transfer after the reset needs a wait state.
 
 Test mode
 ---------

@@ -116,16 +116,15 @@ advance only when ``fill ≥ s`` before that advance. This gates:
 register               reads stage        loads or updates when
 =====================  =================  ==========================
 ``wrap_eq``            D1 (5)             ``fill ≥ 5``
-``wrap_sym``           SEL (19)           ``fill ≥ 19``
 tap accumulators       R2 of taps (8)     ``fill ≥ 8``
 α accumulator          R2 of α (22)       ``fill ≥ 22``
 error counter          R2 of count (22)   ``fill ≥ 22``
 ``out_q``, dec_valid   DEC (21)           ``fill ≥ 21``
 =====================  =================  ==========================
 
-``tail_q``, ``wrap_eq`` and ``wrap_sym`` reset to zero, so the first word
-after a reset sees zero samples before it, zero equalized samples on the
-left of tile 0 and symbol index 0 before its first symbol. Before that
+``tail_q`` and ``wrap_eq`` reset to zero, so the first word after a reset
+sees zero samples before it and zero equalized samples on the left of tile
+0. Before that
 gating acts the other stages may hold data from before the reset; nothing
 reads it.
 
@@ -153,10 +152,9 @@ stage  register     contents and work
                     (port ``stat_tap``)
 6      W            trellis window: ``ovl_left``, own D1, ``ovl_right``
 7-18   A1-A12       one add-compare-select step a stage
-19     SEL          4 decided symbols, α products, slicer symbols aligned
-                    (port ``sym_last``)
-20     SEL2, NB     own symbols; neighbour's last symbol from ``sym_prev``;
-                    ``stat_alpha`` and ``stat_err``
+19     SEL          5 path symbols (positions 4i-1 to 4i+3), α products,
+                    slicer symbols aligned
+20     SEL2         path symbols, ``stat_alpha`` and ``stat_err``
 21     DEC          8 output bits (port ``dec_out``)
 =====  ===========  ===========================================================
 
@@ -212,9 +210,10 @@ and ``w[8..11]`` from ``ovl_right``. The state is the current symbol b.
   per predecessor serves all four symbols, and only the upper three bits of
   the difference depend on b. ``make check-branch-metrics`` proves this form
   equal to one subtraction per target for every input.
-* Survivors are kept by register exchange for steps 5 to 8 only (the own
-  positions). At step j in 5..8, state b's row becomes the row of ``p*``
-  with slot ``j-5`` set to b. At steps 9 to 12 it becomes the row of ``p*``.
+* Survivors are kept by register exchange for steps 4 to 8 only (position
+  4i-1 and the own positions). At step j in 4..8, state b's row becomes the
+  row of ``p*`` with slot ``j-4`` set to b. At steps 9 to 12 it becomes the
+  row of ``p*``.
 * At the same steps each row also carries the α product of its branch,
   ``q = sgn(w[j-1] - t(b, p*)) · sgn(s(p*))``, coded in 2 bits, and passes
   it on in the same way.
@@ -225,9 +224,9 @@ and ``w[8..11]`` from ``ovl_right``. The state is the current symbol b.
   advance that writes that stage. The sign of ``w[j-1] - t(b, p)`` for the
   α product is computed with the branch metric of the same step and
   carried with it.
-* SEL takes the minimum of four over ``PM12``. Its row gives the four
-  decided symbols and the four α products. ``sym_last`` is the symbol of
-  position 4i+3.
+* SEL takes the minimum of four over ``PM12``. Its row gives the five path
+  symbols, of which the last four are the decided symbols, and the four α
+  products.
 
 The α statistic comes from the trellis and not from the slicer. A slicer
 that sees one sample can't tell ``(b, p)`` pairs apart whose targets
@@ -242,16 +241,18 @@ leave. These limits are listed in the design review. The α loop is longer
 than the tap loop (Adaptation), which costs nothing, because α does not
 enter the FFE.
 
-Statistics and decoder (SEL2, NB, DEC)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Statistics and decoder (SEL2, DEC)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``stat_alpha`` is the sum of the four α products (-4..4).
 * ``stat_err`` is the number of own positions whose slicer symbol differs
   from the decided symbol (0..4).
-* NB registers ``sym_prev``, the decided symbol of position 4i-1, while
-  SEL2 takes the own symbols.
-* DEC forms the four Gray-coded outputs, using NB as ``b[4i-1]``. Output m
-  lies at ``dec_out[2m+1:2m]``.
+* SEL2 takes the five path symbols.
+* DEC forms output m as the Gray code of ``(b[4i+m] + b[4i+m-1]) mod 4``,
+  with every b from the path of SEL, and places it at ``dec_out[2m+1:2m]``.
+  The neighbour's decision of position 4i-1 is not used, because near
+  ``a`` = 64 the targets of pairs with equal ``s(b) + s(p)`` coincide, and
+  two windows can then choose different, equally good paths.
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -278,8 +279,6 @@ port            dir  width                 contents
 ``eq_prev``     out  32                   D1, same layout
 ``ovl_left``    in   32                   neighbour's ``eq_prev`` (positions 4i-4..)
 ``ovl_right``   in   32                   neighbour's ``eq_prev`` (positions 4i+4..)
-``sym_last``    out  2                    decided symbol of position 4i+3 (SEL)
-``sym_prev``    in   2                    decided symbol of position 4i-1
 ``dec_out``     out  8                    DEC
 ``stat_tap``    out  4·NUM_TAPS           C, tap k at bits 4k+3:4k
 ``stat_alpha``  out  4                    SEL2
@@ -309,9 +308,8 @@ Tile i takes ``ovl_left`` from ``eq_prev`` of tile i-1 and ``ovl_right``
 from ``eq_prev`` of tile i+1. Tile 15 takes ``ovl_right`` from ``eq_now``
 of tile 0, which is the next word's first four samples. Tile 0 takes
 ``ovl_left`` from ``wrap_eq``, a register on ``eq_prev`` of tile 15 that
-holds the previous word's last four. ``sym_prev`` is wired the same way,
-from ``sym_last``, with ``wrap_sym`` for tile 0. Both wrap registers are
-gated by ``fill`` as in Valid-word time.
+holds the previous word's last four. ``wrap_eq`` is gated by ``fill`` as
+in Valid-word time.
 
 Adaptation
 ~~~~~~~~~~
@@ -323,14 +321,19 @@ groups, and the accumulators A take R2. Each tap accumulator is 17 bits
 
 .. code-block:: text
 
-   tap_acc[k] = sat17(tap_acc[k] - ((S_tap[k] · 1024) >>> mu_tap))    if fill ≥ 8  and not freeze
-   alpha_acc  = clamp(alpha_acc + ((S_alpha · 1024) >>> mu_alpha), 0, 65535)
+   tap_acc[k] = sat17(tap_acc[k] - rz(S_tap[k] · 1024 / 2^mu_tap))    if fill ≥ 8  and not freeze
+   alpha_acc  = clamp(alpha_acc + rz(S_alpha · 1024 / 2^mu_alpha), 0, 65535)
                                                                    if fill ≥ 22 and not freeze
    err_count  = min(err_count + S_err, 2^32 - 1)                    if fill ≥ 22
 
+where ``rz`` rounds toward zero, so that a statistic that averages zero
+moves an accumulator by nothing on average at every step size. The
+hardware shifts arithmetically and adds 1 to a negative step whose
+shifted-out bits are not all zero.
+
 A load command sets ``tap_acc[k] = init_tap[k]·1024`` and
 ``alpha_acc = init_alpha·1024`` and takes the control fields, in any
-cycle, whether or not the cycle is an advance, and ahead of an update in
+cycle, whether or not the cycle is an advance, and replaces an update in
 the same cycle. The accumulators drive ``tap_in`` and ``alpha_in`` of all
 sixteen tiles every cycle.
 
@@ -376,9 +379,11 @@ level acknowledge through two-flop synchronizers:
 The lane's handshake registers, synchronizers and snapshot registers are
 clocked every cycle, so commands complete while ``adc_valid`` is low.
 
-The lane's reset state is visible to the fabric through a two-flop
-synchronizer (``LANE_RESET`` in STATUS). Nothing in the fabric uses the
-raw pin.
+The lane's reset pin is visible to the fabric through a two-flop
+synchronizer (``LANE_RESET`` in STATUS). The synchronizer has no reset and
+samples the pin at every ``fabric_clk`` edge, also during a fabric reset,
+so the first transfer after a fabric reset already sees the lane's state.
+Nothing else in the fabric uses the raw pin.
 
 Resets
 ------
@@ -390,7 +395,7 @@ that samples the pin low as edge 1, the synchronized reset is 1 after edge
 that samples the pin high as edge 1 in the same way, edge 3 is the first at
 which registers leave reset. Datapath registers have no
 reset. Control registers (valid copies, ``fill``, ``tail_q``, ``wrap_eq``,
-``wrap_sym``, accumulators, counter, control fields, handshake registers,
+accumulators, counter, control fields, handshake registers,
 the AHB response state and the register file) do.
 
 Lane reset alone
@@ -419,10 +424,15 @@ Fabric reset alone
 * A command whose request the lane has already seen completes in the lane.
   One it has not seen is dropped. STATUS shows a command busy until the
   lane's acknowledge has fallen.
-* The AHB address-phase registers are not reset. A transfer whose address
-  phase falls while the internal fabric reset is asserted is held with
-  ``ahb_hreadyout`` low until the reset ends and then completes normally.
-  With no transfer pending, ``ahb_hreadyout`` is high.
+* ``ahb_hreadyout`` is high while the internal fabric reset is asserted,
+  and a transfer whose data phase begins in it is answered OKAY and has no
+  effect. Its read data has no meaning. The AHB address-phase registers have no reset. They load from the
+  bus in every cycle in which ``ahb_hready`` is 1, so on a bus whose
+  ``ahb_hready`` is this slave's ``ahb_hreadyout`` the reset replaces
+  whatever they held at power-up.
+* A transfer under way when the reset is asserted ends in the first reset
+  cycle. A write to ``COMMAND`` in its wait state then gets OKAY and has no
+  effect, and an ERROR completes its second cycle.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -479,11 +489,11 @@ level          clock           gates  register groups
                                       the slicer's sign and symbol delay lines, W,
                                       A1 to A12, SEL, SEL2 and DEC, all enabled by
                                       ``pipe_en``
-``mlse_lane``  ``lane_clk``    14     ``tail_q`` with ``fill`` and its flags, R1 of
+``mlse_lane``  ``lane_clk``    13     ``tail_q`` with ``fill`` and its flags, R1 of
                                       each group (4), R2, the step registers, the
                                       tap accumulators, the α accumulator, the
-                                      error counter, ``wrap_eq``, ``wrap_sym``,
-                                      ``out_q`` and the lane's snapshot registers
+                                      error counter, ``wrap_eq``, ``out_q`` and the
+                                      lane's snapshot registers
 ``mlse_lane``  ``fabric_clk``  12     ``CTRL``, ``INIT_ALPHA``, one for each
                                       ``INIT_TAP[k]`` (``NUM_TAPS``), the command
                                       shadow and the snapshot registers

@@ -16,8 +16,8 @@ Reference model
 the specification's pipeline table lists. Each call to ``advance`` computes
 the next value of every stage from the current register values and then
 commits them all, as a clock edge does. In the sixteen tiles these are X, T,
-TL, P1, P2, F, D1, S1, C, W, A1 to A12, SEL, SEL2, NB and DEC, and in the top
-``adc_q``, ``tail_q``, ``wrap_eq``, ``wrap_sym``, R1, R2, the accumulators,
+TL, P1, P2, F, D1, S1, C, W, A1 to A12, SEL, SEL2 and DEC, and in the top
+``adc_q``, ``tail_q``, ``wrap_eq``, R1, R2, the accumulators,
 the error counter, ``out_q`` and ``fill``. So the target levels that each
 stage reads and the gating by ``fill`` follow from the structure and are not
 coded as separate rules. The tiles are held as arrays, and 2,000 words take
