@@ -288,6 +288,24 @@ if {$design eq "mlse_tile"} {
 
 } else {
 
+  # OUTLINE
+  # Frozen at release 1.1 (specification, Floorplan). The floorplan derives it
+  # from the tile's size and the strip, spine and channel settings, so a
+  # change to any of them shows here.
+  set frozen {482.274 261.630}
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set site [ord::microns_to_dbu $site_width]
+  set row [ord::microns_to_dbu $row_height]
+  set on_grid [expr {[$core xMin] % $site == 0 && [$core xMax] % $site == 0
+                     && [$core yMin] % $row == 0 && [$core yMax] % $row == 0}]
+  set frozen_met [expr {[$die xMin] == 0 && [$die yMin] == 0
+                        && abs([um [$die xMax]] - [lindex $frozen 0]) < 0.001
+                        && abs([um [$die yMax]] - [lindex $frozen 1]) < 0.001}]
+  result outline [expr {$on_grid && $frozen_met}] \
+    [format "die %s x %s um (%s x %s frozen), core on the site and row grid %s" \
+      [um [$die dx]] [um [$die dy]] {*}$frozen [expr {$on_grid ? "yes" : "no"}]]
+
   # TILE RING
   set tiles {}
   foreach inst [$block getInsts] {
@@ -401,25 +419,26 @@ result "pin sides" [expr {[llength $wrong_side] == 0 && $checked > 0}] \
                                     : "[llength $wrong_side] of $checked pins off their edge: [join [lrange $wrong_side 0 4] {, }]"}]
 
 # ROUTING LAYERS
+# The tile's grid stays within its signal layers, the top's adds M8 and M9.
+set supply_limit [expr {$design eq "mlse_tile" ? "M5" : "M9"}]
 set supply_levels {}
-if {$design eq "mlse_tile"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia]} {
-          lappend supply_levels [[$wire getTechLayer] getRoutingLevel]
-        }
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend supply_levels [[$wire getTechLayer] getRoutingLevel]
       }
     }
   }
 }
 set supply_top [expr {[llength $supply_levels] > 0 ? [tcl::mathfunc::max {*}$supply_levels] : 0}]
-result "routing layers" [expr {$max_routing_layer eq $layer_limit && [llength $too_high] == 0 && $supply_top <= $level_limit}] \
-  [format "max routing layer %s (%s), %d signal pins above %s, supply grid up to %s" $max_routing_layer $layer_limit \
-    [llength $too_high] $layer_limit [expr {$design eq "mlse_tile" ? "M$supply_top" : "M9 by design"}]]
+set supply_met [expr {$supply_top > 0 && $supply_top <= [[$tech findLayer $supply_limit] getRoutingLevel]}]
+result "routing layers" [expr {$max_routing_layer eq $layer_limit && [llength $too_high] == 0 && $supply_met}] \
+  [format "max routing layer %s (%s), %d signal pins above %s, supply grid up to %s (%s)" $max_routing_layer $layer_limit \
+    [llength $too_high] $layer_limit [expr {$supply_top > 0 ? "M$supply_top" : "none"}] $supply_limit]
 
 # TAPS
 if {$design eq "mlse_tile"} {
