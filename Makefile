@@ -172,8 +172,9 @@ clean-lane:
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels run beside the tile's flow through
-# placement, then the early sign-off of both levels and the project's own
-# checks.
+# placement, the top's through synthesis and the top's placement on the
+# placed tile's views, then the early sign-off of both levels and the
+# project's own checks.
 include flow/checks.mk
 include tests/scan/scan.mk
 include tests/equivalence/equivalence.mk
@@ -192,7 +193,33 @@ ci-tile-function:
 ci-lane-function:
 	$(CI_SIGNOFF) signoff/mlse_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function
 
-ci-flow: tile-place lane-synth
+ci-flow: tile-place lane-synth ci-top-place
+
+# TOP FLOORPLAN IN CI
+# CI does not finish the tile, so the top's floorplan, power grid and
+# placement are built in a folder of their own from views of the placed tile,
+# whose outline and pins are fixed at its floorplan. The folder is laid out
+# like the checkout, with links to the scripts, constraints and kit, so that
+# the top's own rules run there unchanged, with the tile's slow corner alone.
+# Nothing in it reaches the real top flow.
+CI_TOP := build/ci_top
+CI_TOP_VIEWS := build/mlse_tile/mlse_tile.lef build/mlse_tile/mlse_tile_SS.lib
+
+.PHONY: ci-top-views ci-top-place
+
+ci-top-views: tile-place
+	@mkdir -p $(CI_TOP)/build/mlse_lane
+	@ln -sfn $(CURDIR)/flow $(CI_TOP)/flow
+	@ln -sfn $(CURDIR)/constraints $(CI_TOP)/constraints
+	@ln -sfn $(CURDIR)/build/kit $(CI_TOP)/build/kit
+	@$(STAGE) ci_top/build/mlse_tile views_SS $(CI_TOP)/build/mlse_tile/mlse_tile_SS.lib \
+	  flow/abstract.tcl $(CONFIG_tile) $(SDC_tile) build/mlse_tile/4_place.odb -- \
+	  env LEVEL=mlse_tile CORNER=SS STAGE=4_place VIEW_FOLDER=$(CI_TOP)/build/mlse_tile $(OPENROAD_tile) flow/abstract.tcl
+
+ci-top-place: ci-top-views lane-synth
+	@ln -sfn $(CURDIR)/build/mlse_lane/synth.v $(CI_TOP)/build/mlse_lane/synth.v
+	$(MAKE) -C $(CI_TOP) -f $(CURDIR)/Makefile -I $(CURDIR) -o lane-synth -o tile-views \
+	  lane-place VIEWS_lane="$(CI_TOP_VIEWS)"
 
 ci-early: ci-flow
 	$(CI_SIGNOFF) signoff/mlse_tile.toml --early build/mlse_tile/4_place.odb --out build/signoff/ci_tile_early
@@ -201,7 +228,8 @@ ci-early: ci-flow
 ci: ci-model
 	$(MAKE) -j 3 ci-tile-function ci-lane-function ci-early
 	$(MAKE) check-flow check-flow-fault check-floorplan check-floorplan-fault xcheck xcheck-fault \
-	  check-branch-metrics check-branch-metrics-fault check-mutants check-mutants-fault
+	  check-branch-metrics check-branch-metrics-fault check-mutants check-mutants-fault \
+	  FLOORPLAN_LANE_DB=$(CI_TOP)/build/mlse_lane/4_place.odb
 
 # SUPPLY BUMPS
 # The feed points of the top's grid for sign-off, written from the grid and

@@ -4,18 +4,24 @@ CHECKS := build/checks
 .PHONY: check-floorplan check-floorplan-fault xcheck xcheck-fault check-flow check-flow-fault
 
 # FLOORPLAN AND SCAN
-# The top is checked once its placed database exists, which CI does not build.
-check-floorplan:
-	LEVEL=mlse_tile $(CHECK_OPENROAD) flow/check_floorplan.tcl
-	@if [ -f build/mlse_lane/4_place.odb ]; then \
-	  LEVEL=mlse_lane $(CHECK_OPENROAD) flow/check_floorplan.tcl; \
-	else \
-	  echo "mlse_lane: build/mlse_lane/4_place.odb not built, top not checked"; \
-	fi
+# Both levels on their placed databases, the top on the flow's or, in CI, on
+# the one built in build/ci_top from the placed tile's views. A missing
+# database fails, and both levels are judged before the target fails.
+FLOORPLAN_LANE_DB ?= build/mlse_lane/4_place.odb
 
+check-floorplan:
+	@status=0; \
+	echo "LEVEL=mlse_tile $(CHECK_OPENROAD) flow/check_floorplan.tcl"; \
+	LEVEL=mlse_tile $(CHECK_OPENROAD) flow/check_floorplan.tcl || status=1; \
+	echo "CHECK_DB=$(FLOORPLAN_LANE_DB) LEVEL=mlse_lane $(CHECK_OPENROAD) flow/check_floorplan.tcl"; \
+	CHECK_DB=$(FLOORPLAN_LANE_DB) LEVEL=mlse_lane $(CHECK_OPENROAD) flow/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# A pin on the wrong edge of the tile, two 14 um channels in the top and a
+# missing top database must each fail.
 check-floorplan-fault:
 	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/mlse_tile_pin_fault.odb
+	@rm -f $(CHECKS)/mlse_tile_pin_fault.odb $(CHECKS)/mlse_lane_wide_channel.odb $(CHECKS)/mlse_lane_missing.odb
 	$(CHECK_OPENROAD) tests/cases/faults/tile_pin_on_wrong_edge.tcl >$(CHECKS)/pin_fault.log 2>&1 || { tail -n 20 $(CHECKS)/pin_fault.log; exit 1; }
 	@if CHECK_DB=$(CHECKS)/mlse_tile_pin_fault.odb LEVEL=mlse_tile $(CHECK_OPENROAD) flow/check_floorplan.tcl \
 	    >$(CHECKS)/check_floorplan_fault.log 2>&1; then \
@@ -26,6 +32,30 @@ check-floorplan-fault:
 	@grep -F 'FAIL pin sides: 1 of' $(CHECKS)/check_floorplan_fault.log | grep -F 'ovl_left[0] on top' || { \
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/check_floorplan_fault.log; \
 	  echo "check-floorplan-fault: no FAIL line for ovl_left[0] on the top edge"; \
+	  exit 1; \
+	}
+	LANE_ODB=$(FLOORPLAN_LANE_DB) FAULT_ODB=$(CHECKS)/mlse_lane_wide_channel.odb \
+	  $(CHECK_OPENROAD) tests/cases/faults/lane_wide_channel.tcl >$(CHECKS)/wide_channel.log 2>&1 || { \
+	  tail -n 20 $(CHECKS)/wide_channel.log; exit 1; }
+	@if CHECK_DB=$(CHECKS)/mlse_lane_wide_channel.odb LEVEL=mlse_lane $(CHECK_OPENROAD) flow/check_floorplan.tcl \
+	    >$(CHECKS)/check_floorplan_lane_fault.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/check_floorplan_lane_fault.log; \
+	  echo "check-floorplan-fault: the check passed two 14 um channels"; \
+	  exit 1; \
+	fi
+	@grep -E '^FAIL channels: 14 channels, widest 14\.000 um' $(CHECKS)/check_floorplan_lane_fault.log || { \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/check_floorplan_lane_fault.log; \
+	  echo "check-floorplan-fault: no FAIL line for a 14 um channel"; \
+	  exit 1; \
+	}
+	@if CHECK_DB=$(CHECKS)/mlse_lane_missing.odb LEVEL=mlse_lane $(CHECK_OPENROAD) flow/check_floorplan.tcl \
+	    >$(CHECKS)/check_floorplan_missing.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed without a top database"; \
+	  exit 1; \
+	fi
+	@grep -F 'FAIL database: $(CHECKS)/mlse_lane_missing.odb missing' $(CHECKS)/check_floorplan_missing.log || { \
+	  tail -n 20 $(CHECKS)/check_floorplan_missing.log; \
+	  echo "check-floorplan-fault: no FAIL line for the missing database"; \
 	  exit 1; \
 	}
 	@echo "check-floorplan-fault: the check failed as expected"

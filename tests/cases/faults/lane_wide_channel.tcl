@@ -1,5 +1,7 @@
-# Moves gen_tile[7].u_tile, the east end of the north row, east until the
-# channel to gen_tile[6].u_tile is 14 um wide.
+# Moves gen_tile[7].u_tile and gen_tile[8].u_tile, the east ends of both rows,
+# east until their channels to gen_tile[6].u_tile and gen_tile[9].u_tile are
+# 14 um wide. Both move, so the ring stays in order and the floorplan check
+# goes on to judge the channels.
 read_db $::env(LANE_ODB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -9,8 +11,10 @@ foreach inst [$block getInsts] {
 }
 set west [$tile(6) getBBox]
 set shift [expr {[ord::microns_to_dbu 14.0] - ([[$tile(7) getBBox] xMin] - [$west xMax])}]
-lassign [$tile(7) getLocation] x y
-$tile(7) setPlacementStatus PLACED
-$tile(7) setLocation [expr {$x + $shift}] $y
-puts "gen_tile\[7\].u_tile moved east by [ord::dbu_to_microns $shift] um"
+foreach index {7 8} {
+  lassign [$tile($index) getLocation] x y
+  $tile($index) setPlacementStatus PLACED
+  $tile($index) setLocation [expr {$x + $shift}] $y
+  puts "gen_tile\[$index\].u_tile moved east by [ord::dbu_to_microns $shift] um"
+}
 write_db $::env(FAULT_ODB)
