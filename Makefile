@@ -260,7 +260,7 @@ signoff: signoff-lane
 # Every check runs even after a miss, and the target fails at the end.
 own-checks:
 	@status=0; \
-	$(MAKE) scan-flush SCAN_LANE_REQUIRED=1 || status=1; \
+	$(MAKE) scan-flush || status=1; \
 	$(MAKE) scan-flush-fault || status=1; \
 	$(MAKE) -k -j 3 reports || status=1; \
 	$(MAKE) -k -j 3 reports-fault || status=1; \

@@ -88,8 +88,8 @@ report-views:
 	@mkdir -p $(REPORTS)/views/$(REPORT_VIEW_STAGE)
 	@for level in mlse_tile mlse_lane; do \
 	  if [ ! -f build/$$level/$(REPORT_VIEW_STAGE).odb ]; then \
-	    echo "report-views: build/$$level/$(REPORT_VIEW_STAGE).odb not built, $$level views not written"; \
-	    continue; \
+	    echo "report-views: build/$$level/$(REPORT_VIEW_STAGE).odb missing"; \
+	    exit 1; \
 	  fi; \
 	  echo "LEVEL=$$level STAGE=$(REPORT_VIEW_STAGE) $(REPORT_OPENROAD) flow/reports/estimated_views.tcl"; \
 	  LEVEL=$$level STAGE=$(REPORT_VIEW_STAGE) $(REPORT_OPENROAD) flow/reports/estimated_views.tcl \

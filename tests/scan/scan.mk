@@ -1,10 +1,9 @@
 # SCAN FLUSH
 # Every chain is shifted through the netlist written from the level's
-# database. The top is flushed with its tiles once its database exists, which
-# CI does not build. SCAN_LANE_REQUIRED=1 makes a missing top a failure.
+# database. The top is flushed with its tiles, so its check needs both final
+# databases and fails without them. scan-flush-tile flushes the tile alone.
 SCAN_TILE_DB ?= build/mlse_tile/final.odb
 SCAN_LANE_DB ?= build/mlse_lane/final.odb
-SCAN_LANE_REQUIRED ?= 0
 SCAN_FLUSH := python3 tests/scan/scan_flush.py --jobs 3
 SCAN_FOLDER := build/scan_flush
 
@@ -16,15 +15,8 @@ scan-flush-tile:
 	$(SCAN_FLUSH) tile --tile-db $(SCAN_TILE_DB) --out $(SCAN_FOLDER)/tile
 
 scan-flush-lane:
-	@if [ -f $(SCAN_LANE_DB) ]; then \
-	  echo "$(SCAN_FLUSH) lane --tile-db $(SCAN_TILE_DB) --lane-db $(SCAN_LANE_DB) --out $(SCAN_FOLDER)/lane"; \
-	  $(SCAN_FLUSH) lane --tile-db $(SCAN_TILE_DB) --lane-db $(SCAN_LANE_DB) --out $(SCAN_FOLDER)/lane; \
-	elif [ "$(SCAN_LANE_REQUIRED)" = 1 ]; then \
-	  echo "FAIL mlse_lane: $(SCAN_LANE_DB) not built"; \
-	  exit 1; \
-	else \
-	  echo "mlse_lane: $(SCAN_LANE_DB) not built, lane chains not flushed"; \
-	fi
+	@test -f $(SCAN_LANE_DB) || { echo "FAIL mlse_lane: $(SCAN_LANE_DB) missing"; exit 1; }
+	$(SCAN_FLUSH) lane --tile-db $(SCAN_TILE_DB) --lane-db $(SCAN_LANE_DB) --out $(SCAN_FOLDER)/lane
 
 # FAULT
 # One flop in the middle of a chain is bypassed in a copy of the netlist. The
