@@ -502,3 +502,38 @@ the two clocks together, and the shift mode's port delays moved by up to
 instead of the 514 that kept a clock edge with ``scan_en`` at 1. The
 functional sessions read the same constraints as before and were not run
 again for this change (release 1.1: setup +5.4 ps, hold +2.5 ps).
+
+Floorplan and scan check
+------------------------
+
+``make check-floorplan`` holds the placed database of each level and the
+flow's settings to the floorplan and scan targets. Both levels are judged
+before the target fails, and a missing database fails it.
+
+=========  =================================================================
+level      checks
+=========  =================================================================
+tile       start utilization at the floorplan, outline on the site and row
+           grid and equal to the settings, pin sides, signal pins and grid
+           within M5, taps in every row, scan flops, one chain
+top        release 1.1's outline on the site and row grid, the tile ring
+           (rows, orientation, order, partners across the spine), the
+           width of the 14 channels and no standard cell inside them, pin
+           sides, signal pins within M7 and the grid within M9, scan flops,
+           17 chains each through its own tile on one clock
+=========  =================================================================
+
+CI does not finish the tile, so it cannot run the top's real floorplan
+stage. Instead ``make ci-top-place`` writes an abstract and an SS Liberty
+from the placed tile into ``build/ci_top`` and runs the top's own floorplan,
+power grid and placement rules there. The tile's outline and pins are fixed
+at its floorplan, so the top's floorplan, pins and tile ring come out as in
+the full flow. Only the tile's timing differs, which moves the top's
+repairs, and no timing figure is taken from this build. ``make ci`` points
+the check at that database (``FLOORPLAN_LANE_DB``), and the own checks after
+a full run use the flow's own, ``build/mlse_lane/4_place.odb``.
+The top's part adds about 2 minutes to CI, most of it the top's power grid.
+
+``make check-floorplan-fault`` must fail three times: on a tile pin moved to
+the edge opposite the spine, on tiles 7 and 8 moved east to open two 14 µm
+channels in the top, and on a top database that does not exist.

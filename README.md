@@ -147,7 +147,12 @@ It runs the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` and `signoff run --early` on both levels,
 the tile's flow through placement with its gate, and the own checks of the
 floorplan and scan targets, the four-state reset simulation, the flow gate and
-the SAT proofs, each with a fault that it must catch.
+the SAT proofs, each with a fault that it must catch. CI does not finish the
+tile, so the floorplan check judges the top (outline, tile ring, channels, pin
+sides, routing layers, scan flops and chains) on a floorplan, power grid and
+placement of its own, built by the top's rules in `build/ci_top` from an
+abstract and an SS Liberty of the placed tile. That folder never feeds the
+top's real flow.
 
 Build:
 
@@ -162,7 +167,8 @@ Own checks, each with a fault target that must fail: `make scan-flush` (scan
 shift simulation), `make reports` (flat timing in both modes with every pin's
 slew, every scan hop and, in the shift mode, every `SE` pin, fault
 `report-scan-enable-fault`; clock latency tables and layout figures),
-`make check-floorplan`, `make xcheck` (four-state reset simulation),
+`make check-floorplan` (both levels' placed databases, the top's from
+`FLOORPLAN_LANE_DB` if given), `make xcheck` (four-state reset simulation),
 `make check-flow`, `make check-branch-metrics` (SAT proof against the 1.0
 form) and `make check-mutants` (SAT proofs of survivors 2, 3 and 5, fault
 `check-mutants-fault`). `make handoff-fault` shows that an empty view stops
