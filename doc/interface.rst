@@ -70,7 +70,7 @@ wide and word aligned.
 address    name             access  reset        contents
 =========  ===============  ======  ===========  ===============================================
 0x000      ``ID``           RO      see below    31:16 0x4D4C, 15:8 version 1, 7:0 ``NUM_TAPS``
-0x004      ``CTRL``         RW      0x0000_0670  0 ``FREEZE``, 7:4 ``MU_TAP``, 11:8 ``MU_ALPHA``
+0x004      ``CTRL``         RW      0x0000_0890  0 ``FREEZE``, 7:4 ``MU_TAP``, 11:8 ``MU_ALPHA``
 0x008      ``COMMAND``      WO      reads 0      0 ``LOAD``, 1 ``APPLY``, 2 ``CLEAR``, 3 ``SNAPSHOT``
 0x00C      ``STATUS``       RO      see below    0 ``CMD_BUSY``, 1 ``SNAP_BUSY``, 2 ``LANE_RESET``,
                                                  3 ``SNAP_VALID``
@@ -89,8 +89,8 @@ after a fabric reset. A busy bit can stay 1 after a fabric reset until the
 lane's acknowledge has fallen (specification, Fabric reset alone).
 
 The lane's own reset values are the register file's: taps as the
-``INIT_TAP`` reset values, ``a`` = 16, ``FREEZE`` 0, ``MU_TAP`` 7,
-``MU_ALPHA`` 6, error count 0.
+``INIT_TAP`` reset values, ``a`` = 16, ``FREEZE`` 0, ``MU_TAP`` 9,
+``MU_ALPHA`` 8, error count 0.
 
 Commands
 ~~~~~~~~

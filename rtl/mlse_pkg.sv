@@ -34,7 +34,7 @@ package mlse_pkg;
   localparam int INIT_MAIN_TAP = 1;
   localparam logic signed [TAP_BITS-1:0] INIT_MAIN_VALUE = 7'sd48;
   localparam logic [ALPHA_BITS-1:0] INIT_ALPHA = 6'd16;
-  localparam logic [3:0] INIT_MU_TAP = 4'd7;
-  localparam logic [3:0] INIT_MU_ALPHA = 4'd6;
+  localparam logic [3:0] INIT_MU_TAP = 4'd9;
+  localparam logic [3:0] INIT_MU_ALPHA = 4'd8;
 
 endpackage
