@@ -56,7 +56,8 @@
       "+test=fabric_reset",
       "+test=both_reset",
       "+test=random_samples",
-      "+test=ties"
+      "+test=ties",
+      "+test=tile_boundary"
     ]
   },
   "macros": [],

@@ -437,6 +437,15 @@ def adapt():
     case.check_snapshot()
     case.words(channel.words(50))
     case.check_snapshot()
+
+    # step sizes above 10, where bits of the statistic are shifted out and the steps round toward zero
+    case.load(list(INIT_TAPS), 16, False, 15, 15)
+    case.words(channel.words(150))
+    case.check_snapshot()
+    for mu_tap, mu_alpha in [(14, 11), (11, 14), (13, 12), (12, 13)]:
+        case.apply(False, mu_tap, mu_alpha)
+        case.words(channel.words(100))
+        case.check_snapshot()
     return case
 
 
@@ -781,7 +790,7 @@ def table(rows):
 PURPOSE = {
     "workload": "sustained traffic, adaptation from the reset values, snapshot at the end",
     "dropout": "long-reach channel, the bench adds random valid drop-outs, two snapshots",
-    "adapt": "FREEZE and APPLY, LOAD in a pause, writes right after LOAD, new step sizes, CLEAR",
+    "adapt": "FREEZE and APPLY, LOAD in a pause, writes right after LOAD, new step sizes, CLEAR, step sizes 11 to 15",
     "saturate": "FFE clamp at both rails, tap and alpha accumulators at their limits with unit steps",
     "ahb": "reset values, read back, misaligned, unmapped and read-only accesses, bad and refused commands",
     "lane_reset": "lane resets at start-up, in mid-traffic and with valid held low, each followed by traffic",
