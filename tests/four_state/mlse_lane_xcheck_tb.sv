@@ -306,7 +306,7 @@ module mlse_lane_xcheck_tb;
     #(WINDOW_TIME);
 
     // FABRIC RESET ALONE
-    // The status read is taken during the internal reset and held until it ends.
+    // The status read is offered during the internal reset, which ignores it.
     fork
       fabric_reset_pulse();
       begin
