@@ -201,7 +201,7 @@ ci-early: ci-flow
 ci: ci-model
 	$(MAKE) -j 3 ci-tile-function ci-lane-function ci-early
 	$(MAKE) check-flow check-flow-fault check-floorplan check-floorplan-fault xcheck xcheck-fault \
-	  check-branch-metrics check-branch-metrics-fault check-mutants check-mutants-fault
+	  power-up power-up-fault check-branch-metrics check-branch-metrics-fault check-mutants check-mutants-fault
 
 # SUPPLY BUMPS
 # The feed points of the top's grid for sign-off, written from the grid and
@@ -236,7 +236,7 @@ own-checks:
 	$(MAKE) scan-flush-fault || status=1; \
 	$(MAKE) -k -j 3 reports || status=1; \
 	$(MAKE) -k -j 3 reports-fault || status=1; \
-	$(MAKE) -k check-floorplan check-floorplan-fault xcheck xcheck-fault handoff-fault || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-fault xcheck xcheck-fault power-up power-up-fault handoff-fault || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -1,7 +1,7 @@
 CHECK_OPENROAD := openroad -exit -no_init -threads 1
 CHECKS := build/checks
 
-.PHONY: check-floorplan check-floorplan-fault xcheck xcheck-fault check-flow check-flow-fault
+.PHONY: check-floorplan check-floorplan-fault xcheck xcheck-fault power-up power-up-fault check-flow check-flow-fault
 
 # FLOORPLAN AND SCAN
 # The top is checked once its placed database exists, which CI does not build.
@@ -63,6 +63,47 @@ xcheck-fault:
 	  exit 1; \
 	}
 	@echo "xcheck-fault: the simulation failed as expected"
+
+# POWER-UP FROM A HELD ADDRESS PHASE
+# The address-phase registers have no reset, so the bench forces a transfer
+# into them at time zero, which the sign-off bench may not do. Each start
+# state is a run of its own.
+POWER_UP_BENCH = tests/four_state/mlse_lane_power_up_tb.sv
+POWER_UP_STARTS = write error command
+POWER_UP_FAULT = tests/cases/faults/fabric_phase_hold.patch
+
+power-up:
+	@mkdir -p $(CHECKS)/power_up
+	@printf '%s\n' +timescale+1ns/1ps $(RTL) $(POWER_UP_BENCH) $(XCHECK_CELLS) >$(CHECKS)/power_up/files.f
+	iverilog -g2012 -s mlse_lane_power_up_tb -o $(CHECKS)/power_up/bench.vvp -c $(CHECKS)/power_up/files.f
+	@status=0; \
+	for start in $(POWER_UP_STARTS); do \
+	  vvp -n $(CHECKS)/power_up/bench.vvp +start=$$start || status=1; \
+	done; \
+	exit $$status
+
+power-up-fault:
+	@rm -rf $(CHECKS)/power_up_fault
+	@mkdir -p $(CHECKS)/power_up_fault/rtl
+	cp $(RTL) $(CHECKS)/power_up_fault/rtl/
+	patch -s -d $(CHECKS)/power_up_fault -p1 <$(POWER_UP_FAULT)
+	@printf '%s\n' +timescale+1ns/1ps $(addprefix $(CHECKS)/power_up_fault/,$(RTL)) $(POWER_UP_BENCH) $(XCHECK_CELLS) \
+	  >$(CHECKS)/power_up_fault/files.f
+	iverilog -g2012 -s mlse_lane_power_up_tb -o $(CHECKS)/power_up_fault/bench.vvp -c $(CHECKS)/power_up_fault/files.f
+	@for start in $(POWER_UP_STARTS); do \
+	  if vvp -n $(CHECKS)/power_up_fault/bench.vvp +start=$$start >$(CHECKS)/power_up_fault/$$start.log 2>&1; then \
+	    tail -n 20 $(CHECKS)/power_up_fault/$$start.log; \
+	    echo "power-up-fault: start $$start passed the broken RTL"; \
+	    exit 1; \
+	  fi; \
+	  grep -E '^FAIL' $(CHECKS)/power_up_fault/$$start.log; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CHECKS)/power_up_fault/$$start.log || { \
+	    tail -n 20 $(CHECKS)/power_up_fault/$$start.log; \
+	    echo "power-up-fault: start $$start stopped without its closing line"; \
+	    exit 1; \
+	  }; \
+	done
+	@echo "power-up-fault: the simulation failed as expected"
 
 # FLOW GATE
 # The placed tile must have no unconstrained endpoint, no constraint that
