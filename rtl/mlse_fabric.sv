@@ -75,7 +75,6 @@ module mlse_fabric
   logic                              phase_command;
 
   logic                              transfer_active;
-  logic                              hold;
   logic                              first_error;
   logic                              error_second;
   logic                              command_phase;
@@ -104,7 +103,6 @@ module mlse_fabric
 
   logic                              cmd_ack_synced;
   logic                              snap_ack_synced;
-  logic                              lane_running;
   logic                              lane_reset;
   logic                              command_busy;
   logic                              snapshot_busy;
@@ -132,8 +130,9 @@ module mlse_fabric
   assign bus_command = ahb_hwrite & (bus_word == WORD_COMMAND);
 
   // ADDRESS PHASE
-  // No reset, so that a transfer taken while the fabric is in reset is held
-  // and completed afterwards.
+  // No reset. The slave is ready throughout its reset, so the registers load
+  // from the bus in every reset cycle and replace their power-up state, and
+  // the first address phase after the reset is taken at its last edge.
   always_ff @(posedge fabric_clk) begin
     if (ahb_hready) begin
       phase_valid <= ahb_hsel & ahb_htrans[1];
@@ -148,8 +147,9 @@ module mlse_fabric
   // A COMMAND write needs its data before it can be refused, and the data
   // arrives too late in the cycle to decide the same cycle's response. It is
   // registered in one wait state and answered from the register.
+  // A transfer whose data phase falls in the reset is answered OKAY and has
+  // no effect. An ERROR under way completes its second cycle.
   assign transfer_active = phase_valid & ~rst;
-  assign hold = phase_valid & rst & ~error_second;
   assign command_phase = transfer_active & phase_command & ~phase_error & ~error_second;
   assign command_wait = command_phase & ~command_ready;
   assign command_check = command_phase & command_ready;
@@ -157,7 +157,7 @@ module mlse_fabric
   assign command_accept = command_check & ~command_refused;
   assign register_write = transfer_active & phase_write & ~phase_error & ~phase_command;
 
-  assign ahb_hreadyout = ~(hold | command_wait | first_error);
+  assign ahb_hreadyout = ~(command_wait | first_error);
   assign ahb_hresp = first_error | error_second;
 
   always_ff @(posedge fabric_clk) begin
@@ -254,16 +254,13 @@ module mlse_fabric
   end
 
   // LANE RESET STATUS
-  mlse_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_lane_reset_sync (
-    .clk(fabric_clk),
-    .rst(rst),
-    .d  (lane_rst_n),
-    .q  (lane_running)
+  // Not cleared by the fabric reset, so that STATUS shows the pin from the
+  // first transfer after it.
+  mlse_reset_sync u_lane_reset_sync (
+    .clk  (fabric_clk),
+    .rst_n(lane_rst_n),
+    .rst  (lane_reset)
   );
-
-  assign lane_reset = ~lane_running;
 
   // COMMAND HANDSHAKE
   mlse_sync u_cmd_ack_sync (

@@ -1,7 +1,5 @@
 // Two-flop synchronizer for one level signal, cleared by the receiving domain's reset.
-module mlse_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module mlse_sync (
   input  logic clk,
   input  logic rst,
   input  logic d,
@@ -12,8 +10,8 @@ module mlse_sync #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage1 <= RESET_VALUE;
-      q <= RESET_VALUE;
+      stage1 <= 1'b0;
+      q <= 1'b0;
     end else begin
       stage1 <= d;
       q <= stage1;
