@@ -120,6 +120,35 @@ testbench covers these with its own checks against the table "Requests that
 meet" in the interface and then restores a known state before the next
 scripted check.
 
+Transfers around a fabric reset are placed by ``fabric_clk`` edge, counted
+as in the interface, section Reset. The testbench expects:
+
+* a zero-wait OKAY with no effect for an address phase from edge 2 after
+  ``fabric_rst_n`` falls through edge 1 after it rises, whose read data it
+  does not compare;
+* OKAY after the one wait state for a ``COMMAND`` write whose wait state
+  meets the reset, with no command issued;
+* both cycles of an ERROR that is under way when the reset is asserted;
+* the usual response from edge 2 after the rise on. The scripted access
+  after an ``FR`` line has its address phase at that edge.
+
+In ``both_reset``, ``fabric_rst_n`` also rises 17 ``fabric_clk`` cycles
+before ``lane_rst_n``. STATUS at edge 2 after the fabric reset must read
+``LANE_RESET`` 1 and a ``LOAD`` there must get ERROR. ``LANE_RESET`` must
+still be 1 for the address phase at edge 1 after ``lane_rst_n`` is sampled
+high and 0 from edge 2.
+
+The address-phase registers have no reset, and the sign-off bench can't
+preset them. ``make power-up`` runs ``tests/four_state/mlse_lane_power_up_tb.sv``
+in Icarus from three start states forced into those registers, a write to
+CTRL that is plain, refused or taken as a ``COMMAND`` write. ``ahb_hready``
+is tied to ``ahb_hreadyout``, the master is idle and both resets are low
+for 20 ns. ``ahb_hreadyout`` must be 1 from the cycle after edge 2, no ERROR
+may follow from edge 3, the address phase at edge 2 after the rise must be
+taken, and CTRL must read 0x0000_0670. ``make power-up-fault`` puts the hold
+term ``phase_valid & rst & ~error_second`` back into ``ahb_hreadyout`` and
+must fail.
+
 Cases
 -----
 
@@ -431,9 +460,9 @@ instead of 0, and at the second edge it takes the first stage's reset value,
 only where the acknowledge was high just before the reset, and it reaches
 only the ``CMD_BUSY`` bit of ``ahb_hrdata`` while the address-phase register
 holds STATUS. ``cmd_req``, the command check and the response use it only
-outside the reset, and no transfer completes in that cycle, because a
-pending one is held with ``ahb_hreadyout`` low (specification, section
-Fabric reset alone). The argument rests on the internal fabric reset being 1
+outside the reset, and a transfer whose data phase falls in that cycle is
+ignored, its read data without meaning (specification, section Fabric reset
+alone). The argument rests on the internal fabric reset being 1
 at two edges in a row. The specification's minimum low time of
 ``fabric_rst_n`` is 4 ``fabric_clk`` cycles, 10 ns (specification, section
 Minimum lengths). At least three rising edges sample a pin held low that
@@ -448,7 +477,7 @@ are:
   fabric resets of the minimum length 0 to 12 ``fabric_clk`` cycles after
   the command write, so that a reset meets every cycle of the handshake, and
   then poll STATUS and check the command's outcome. It also places transfers
-  inside each reset and in the first cycle after it. In a scratch build of
+  inside each reset and in the first cycle served after it. In a scratch build of
   this run with a probe on the synchronizer, the first stage held 1 at the
   first reset edge in 4 of the 13 steps across LOAD, and the run passed with
   the mutant in place.

@@ -146,8 +146,8 @@ Test command (what CI runs):
 It runs the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` and `signoff run --early` on both levels,
 the tile's flow through placement with its gate, and the own checks of the
-floorplan and scan targets, the four-state reset simulation, the flow gate and
-the SAT proofs, each with a fault that it must catch.
+floorplan and scan targets, the four-state reset and power-up simulations,
+the flow gate and the SAT proofs, each with a fault that it must catch.
 
 Build:
 
@@ -163,6 +163,7 @@ shift simulation), `make reports` (flat timing in both modes with every pin's
 slew, every scan hop and, in the shift mode, every `SE` pin, fault
 `report-scan-enable-fault`; clock latency tables and layout figures),
 `make check-floorplan`, `make xcheck` (four-state reset simulation),
+`make power-up` (power-up with a transfer in the AHB address-phase registers),
 `make check-flow`, `make check-branch-metrics` (SAT proof against the 1.0
 form) and `make check-mutants` (SAT proofs of survivors 2, 3 and 5, fault
 `check-mutants-fault`). `make handoff-fault` shows that an empty view stops
