@@ -46,6 +46,10 @@ module mlse_lms
   logic [STEP_BITS-1:0]                            r2_alpha_step;
   logic [NUM_TAPS-1:0]                             r2_tap_round;
   logic                                            r2_alpha_round;
+  logic [NUM_TAPS-1:0]                             tap_round_next;
+  logic                                            alpha_round_next;
+  logic [STEP_BITS-1:0]                            tap_drop_mask;
+  logic [STEP_BITS-1:0]                            alpha_drop_mask;
   logic [NUM_TAPS-1:0][TOTAL_BITS-1:0]             step_tap_source;
   logic [TOTAL_BITS-1:0]                           step_alpha_source;
   logic [ALPHA_ACC_BITS-1:0]                       alpha_acc;
@@ -163,15 +167,26 @@ module mlse_lms
     .gated_clk  (step_clk)
   );
 
+  for (genvar k = 0; k < NUM_TAPS; k++) begin : gen_tap_round
+    logic [TOTAL_BITS-1:0] source;
+
+    assign source = step_tap_source[k];
+    assign tap_round_next[k] = source[TOTAL_BITS-1]
+                             & (({source, {ACC_FRACTION{1'b0}}} & tap_drop_mask) != '0);
+  end
+
+  assign tap_drop_mask = (STEP_BITS'(1) << mu_tap_next) - STEP_BITS'(1);
+  assign alpha_drop_mask = (STEP_BITS'(1) << mu_alpha_next) - STEP_BITS'(1);
+  assign alpha_round_next = step_alpha_source[TOTAL_BITS-1]
+                          & (({step_alpha_source, {ACC_FRACTION{1'b0}}} & alpha_drop_mask) != '0);
+
   always_ff @(posedge step_clk) begin
     for (int k = 0; k < NUM_TAPS; k++) begin
       r2_tap_step[k] <= $signed({step_tap_source[k], {ACC_FRACTION{1'b0}}}) >>> mu_tap_next;
-      r2_tap_round[k] <= step_tap_source[k][TOTAL_BITS-1]
-                       & (({step_tap_source[k], {ACC_FRACTION{1'b0}}} & ((STEP_BITS'(1) << mu_tap_next) - STEP_BITS'(1))) != '0);
     end
+    r2_tap_round <= tap_round_next;
     r2_alpha_step <= $signed({step_alpha_source, {ACC_FRACTION{1'b0}}}) >>> mu_alpha_next;
-    r2_alpha_round <= step_alpha_source[TOTAL_BITS-1]
-                    & (({step_alpha_source, {ACC_FRACTION{1'b0}}} & ((STEP_BITS'(1) << mu_alpha_next) - STEP_BITS'(1))) != '0);
+    r2_alpha_round <= alpha_round_next;
   end
 
   // UPDATE ENABLES
