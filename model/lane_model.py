@@ -111,6 +111,12 @@ def lms_step(statistic, mu):
     return value >> mu if value >= 0 else -(-value >> mu)
 
 
+def word_live(word):
+    # A sample outside -16 to 15 has its bits 6:4 not all equal.
+    word = np.asarray(word)
+    return bool(((word >= 16) | (word <= -17)).any())
+
+
 def branch_metric(sample, target):
     return np.minimum(np.abs(sample - target), BRANCH_MAX)
 
@@ -194,6 +200,7 @@ class Lane:
         self.r2_tap = make(-128, 127, taps)
         self.r2_alpha = int(make(-128, 127, 1)[0])
         self.r2_err = int(make(0, 127, 1)[0])
+        self.live = make(0, 1, STAGE["R2_ALPHA"]).astype(bool)
         self.out_q = pack_symbols(make(0, 3, WORD_SAMPLES))
 
     # CONTROL REGISTERS
@@ -316,14 +323,18 @@ class Lane:
         r2_alpha = int(self.r1_alpha.sum())
         r2_err = int(self.r1_err.sum())
 
+        # Signal presence: a word is live when a sample lies outside -16 to 15, and only live words update
+        # the accumulators. Element s-1 belongs to the word in stage s.
+        live = np.concatenate([[word_live(self.adc)], self.live[:-1]])
+
         # Accumulators
         tap_accumulator = self.tap_accumulator
         alpha_accumulator = self.alpha_accumulator
         error_count = self.error_count
-        if self.fill >= STAGE["R2_TAP"] and not self.freeze:
+        if self.fill >= STAGE["R2_TAP"] and not self.freeze and self.live[STAGE["R2_TAP"] - 1]:
             tap_accumulator = [min(max(acc - lms_step(s, self.mu_tap), TAP_ACC_MIN), TAP_ACC_MAX)
                                for acc, s in zip(self.tap_accumulator, self.r2_tap)]
-        if self.fill >= STAGE["R2_ALPHA"] and not self.freeze:
+        if self.fill >= STAGE["R2_ALPHA"] and not self.freeze and self.live[STAGE["R2_ALPHA"] - 1]:
             alpha_accumulator = min(max(alpha_accumulator + lms_step(self.r2_alpha, self.mu_alpha), 0), ALPHA_ACC_MAX)
         if self.fill >= STAGE["R2_ALPHA"]:
             error_count = min(error_count + self.r2_err, COUNT_MAX)
@@ -349,6 +360,7 @@ class Lane:
             self.sel_symbol, stat_alpha, stat_err, dec)
         self.r1_tap, self.r1_alpha, self.r1_err = r1_tap, r1_alpha, r1_err
         self.r2_tap, self.r2_alpha, self.r2_err = r2_tap, r2_alpha, r2_err
+        self.live = live
         self.tap_accumulator, self.alpha_accumulator, self.error_count = tap_accumulator, alpha_accumulator, error_count
         self.fill = min(self.fill + 1, FILL_MAX)
         return output

@@ -446,6 +446,20 @@ def adapt():
         case.apply(False, mu_tap, mu_alpha)
         case.words(channel.words(100))
         case.check_snapshot()
+
+    # noise alone leaves taps and alpha, and one sample of 16 or -17 makes a word update them
+    case.load(list(INIT_TAPS), 16, False, INIT_MU_TAP, INIT_MU_ALPHA)
+    generator = np.random.default_rng(304)
+    quiet = np.clip(np.round(generator.normal(0.0, 3.0, (160, WORD_SAMPLES))), -16, 15).astype(np.int64)
+    for index, word in enumerate(quiet):
+        if index % 10 == 3:
+            word[generator.integers(WORD_SAMPLES)] = (16, -17)[index // 10 % 2]
+        elif index % 10 == 7:
+            word[generator.integers(WORD_SAMPLES)] = (15, -16)[index // 10 % 2]
+    case.words(quiet)
+    case.check_snapshot()
+    case.words(channel.words(60))
+    case.check_snapshot()
     return case
 
 
@@ -790,7 +804,7 @@ def table(rows):
 PURPOSE = {
     "workload": "sustained traffic, adaptation from the reset values, snapshot at the end",
     "dropout": "long-reach channel, the bench adds random valid drop-outs, two snapshots",
-    "adapt": "FREEZE and APPLY, LOAD in a pause, writes right after LOAD, new step sizes, CLEAR, step sizes 11 to 15",
+    "adapt": "FREEZE and APPLY, LOAD in a pause, writes right after LOAD, new step sizes, CLEAR, step sizes 11 to 15, words without signal",
     "saturate": "FFE clamp at both rails, tap and alpha accumulators at their limits with unit steps",
     "ahb": "reset values, read back, misaligned, unmapped and read-only accesses, bad and refused commands",
     "lane_reset": "lane resets at start-up, in mid-traffic and with valid held low, each followed by traffic",

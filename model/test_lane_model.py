@@ -15,7 +15,8 @@ import make_cases  # noqa: E402
 from channel import DELAY, GAIN, SHORT_REACH, Channel  # noqa: E402
 from lane_model import (ACC_FRACTION, EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_MU_ALPHA, INIT_MU_TAP, INIT_TAPS,  # noqa: E402
                         LEVEL_SIGN, NUM_TAPS, PACKAGE, STAGE, WORD_SAMPLES, Lane, metric_less, min_of_four,
-                        pack_symbols, round_saturate, targets, unpack_samples, unpack_symbols, unsigned_less)
+                        pack_symbols, round_saturate, targets, unpack_samples, unpack_symbols, unsigned_less,
+                        word_live)
 
 
 # ARITHMETIC
@@ -194,6 +195,7 @@ def test_steps_round_toward_zero():
     # Each statistic from -32 to 31 at every step size, through the accumulators of a full pipeline
     lane = Lane()
     lane.fill = STAGE["R2_ALPHA"]
+    lane.live[:] = True
     for mu in range(16):
         lane.apply(False, mu, mu)
         for statistic in range(-32, 32):
@@ -202,7 +204,7 @@ def test_steps_round_toward_zero():
             lane.alpha_accumulator = 1 << 15
             lane.r2_tap = np.full(NUM_TAPS, statistic)
             lane.r2_alpha = statistic
-            lane.advance(np.zeros(WORD_SAMPLES, dtype=np.int64))
+            lane.advance(np.full(WORD_SAMPLES, 16, dtype=np.int64))
             assert lane.tap_accumulator == [-step] * NUM_TAPS, (mu, statistic)
             assert lane.alpha_accumulator == (1 << 15) + step, (mu, statistic)
 
@@ -384,3 +386,25 @@ def replay(folder):
 @pytest.mark.parametrize("name", [make.__name__ for make in make_cases.CASES])
 def test_generated_cases_replay(name):
     replay(make_cases.CASES_PATH / name)
+
+
+def test_live_word_threshold():
+    quiet = np.zeros(WORD_SAMPLES, dtype=np.int64)
+    for value, live in [(15, False), (-16, False), (16, True), (-17, True), (63, True), (-64, True)]:
+        word = quiet.copy()
+        word[37] = value
+        assert word_live(word) == live, value
+
+
+def test_silence_then_signal_acquires():
+    # Noise alone drove the taps to 0 and alpha to 63, where every slicer error is 0 and the lane stayed.
+    rng = np.random.default_rng(31)
+    lane = Lane()
+    silence = np.clip(np.round(rng.normal(0.0, 3.0, (1000, WORD_SAMPLES))), -64, 63).astype(np.int64)
+    for word in silence:
+        lane.advance(word)
+    assert lane.snapshot()[:2] == (INIT_TAPS, INIT_ALPHA)
+    channel = Channel(32, (0.0, 1.0, 0.25), noise=1.5)
+    # The first 21 outputs still belong to the silence.
+    outputs = [output for output in map(lane.advance, channel.words(2000)) if output is not None][STAGE["DEC"]:]
+    assert wrong_symbols(outputs, channel, first=len(outputs) - 1000).size == 0

@@ -11,6 +11,7 @@ module mlse_input
   output logic                                         valid_west,
   output logic                                         valid_centre,
   output logic [NUM_TILES-1:0][SAMPLE_BITS*WINDOW-1:0] tile_window,
+  output logic                                         word_live,
   output logic                                         filled_wrap_eq,
   output logic                                         filled_taps,
   output logic                                         filled_output,
@@ -34,6 +35,22 @@ module mlse_input
   always_ff @(posedge lane_clk) begin
     adc_q <= adc_data;
   end
+
+  // SIGNAL PRESENCE
+  // A word is live when one of its samples lies outside -16 to 15. The
+  // accumulators update only for live words, because noise alone drives the
+  // taps to 0 and alpha to 63, where every slicer error is 0 and nothing
+  // moves again.
+  logic [WORD_SAMPLES-1:0] sample_live;
+
+  for (genvar k = 0; k < WORD_SAMPLES; k++) begin : gen_sample_live
+    logic [2:0] high_bits;
+
+    assign high_bits = adc_q[SAMPLE_BITS*k+4 +: 3];
+    assign sample_live[k] = (high_bits != 3'b000) & (high_bits != 3'b111);
+  end
+
+  assign word_live = |sample_live;
 
   // VALID COPIES
   // Every copy is a flop of its own, placed at its loads. The keep attribute

@@ -39,6 +39,7 @@ module mlse_lane
   logic                                            filled_taps;
   logic                                            filled_output;
   logic                                            filled_alpha;
+  logic                                            word_live;
 
   logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] eq_now;
   logic [NUM_TILES-1:0][EQ_BITS*TILE_POSITIONS-1:0] eq_prev;
@@ -100,7 +101,8 @@ module mlse_lane
     .filled_wrap_eq (filled_wrap_eq),
     .filled_taps    (filled_taps),
     .filled_output  (filled_output),
-    .filled_alpha   (filled_alpha)
+    .filled_alpha   (filled_alpha),
+    .word_live      (word_live)
   );
 
   // TILES
@@ -148,6 +150,7 @@ module mlse_lane
     .advance        (valid_centre),
     .filled_taps    (filled_taps),
     .filled_alpha   (filled_alpha),
+    .word_live      (word_live),
     .stat_tap       (stat_tap),
     .stat_alpha     (stat_alpha),
     .stat_err       (stat_err),

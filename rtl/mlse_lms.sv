@@ -8,6 +8,7 @@ module mlse_lms
   input  logic                                       advance,
   input  logic                                       filled_taps,
   input  logic                                       filled_alpha,
+  input  logic                                       word_live,
   input  logic [NUM_TILES-1:0][STAT_BITS*NUM_TAPS-1:0] stat_tap,
   input  logic [NUM_TILES-1:0][STAT_BITS-1:0]          stat_alpha,
   input  logic [NUM_TILES-1:0][ERR_BITS-1:0]           stat_err,
@@ -63,6 +64,7 @@ module mlse_lms
   logic                                            update_taps;
   logic                                            update_alpha;
   logic                                            update_count;
+  logic [FILL_ALPHA-1:0]                           live_pipe;
   logic                                            tap_enable;
   logic                                            alpha_enable;
   logic                                            count_enable;
@@ -148,6 +150,13 @@ module mlse_lms
     r2_err <= total_err;
   end
 
+  // SIGNAL PRESENCE
+  // Bit s-1 holds the live flag of the word in stage s, so the flag of the
+  // word whose sums R2 holds is read at stage 8 for the taps and 22 for alpha.
+  always_ff @(posedge r2_clk) begin
+    live_pipe <= {live_pipe[FILL_ALPHA-2:0], word_live};
+  end
+
   // R2 STEPS
   // The shift by the step size is done here and not in the accumulator loop,
   // which it would not fit. A command that changes a step size re-shifts the
@@ -192,8 +201,8 @@ module mlse_lms
   // UPDATE ENABLES
   // A command opens the accumulator gates even when it does not change them,
   // so that no bit from the fabric's shadow reaches a clock gate enable.
-  assign update_taps = advance & filled_taps & ~freeze;
-  assign update_alpha = advance & filled_alpha & ~freeze;
+  assign update_taps = advance & filled_taps & ~freeze & live_pipe[FILL_TAPS-1];
+  assign update_alpha = advance & filled_alpha & ~freeze & live_pipe[FILL_ALPHA-1];
   assign update_count = advance & filled_alpha;
   assign tap_enable = update_taps | rst | command_perform;
   assign alpha_enable = update_alpha | rst | command_perform;
