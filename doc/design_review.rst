@@ -728,3 +728,109 @@ the outcome names the run that was made and says what is still open.
        iterations. The stages keep the change because it leaves the route
        stage's other wires in place. The ``DRT-1231`` retry has met no
        real case. Open for the time.
+
+Design faults after release 1.1
+-------------------------------
+
+Six faults of release 1.1's design and one of its CI were found after the
+release, each with a failing input. The RTL, specification, interface and
+model were changed together, and the design was laid out again in one run
+of the whole flow (closure record, Design fault run). Each row names the
+test that fails before the change and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, outcome
+   * - DR46
+     - With ``MU_TAP`` or ``MU_ALPHA`` above 10 the arithmetic shift of the
+       step rounded toward minus infinity, so a statistic that averages
+       zero raised every tap and lowered α. At 15, on a 1+0.25D stream that
+       the reset taps and ``a`` = 16 match, the taps stood at 4, 51, 1, 4
+       after 12,000 words, with wrong symbols.
+     - serious
+     - Steps round toward zero. A round bit beside each step register
+       enters the accumulator adder as its carry (specification,
+       Adaptation).
+     - Model tests "step rounding" and "slowest steps"; bench ``adapt``,
+       whose steps from 11 to 15 fail on RTL that rounds toward minus
+       infinity (seen on a scratch copy). Outcome: passed.
+   * - DR47
+     - Tile i decoded ``b[4i]`` with the neighbour's decision of position
+       4i-1. Near ``a`` = 64, pairs with equal ``s(b) + s(p)`` share a
+       target, and the two windows could choose different paths of equal
+       metric. On a noiseless 1+D stream at α 63, 1,401 of 149,440 symbols
+       were wrong, all at positions 4i.
+     - serious
+     - The trellis keeps a fifth survivor slot for position 4i-1, and DEC
+       takes both symbols of every sum from the tile's own path. NB, the
+       tile ports ``sym_last`` and ``sym_prev`` and the top's ``wrap_sym``
+       are gone.
+     - Model test "decoding across tiles" (0 wrong, 1,442 before); bench
+       ``tile_boundary`` at both levels, where the neighbour's symbol
+       would change 131 of 17,856 expected symbols. Outcome: passed.
+   * - DR48
+     - At the reset ``MU_ALPHA`` of 6 one advance moved α by up to a whole
+       code, so the 22-advance α loop limit-cycled (``a`` from 20 to 43 on a
+       matched noiseless 1+0.5D stream) and the taps followed it into wrong
+       decisions, also on the channel that the reset values match.
+     - serious
+     - ``CTRL`` resets to ``MU_TAP`` 9 and ``MU_ALPHA`` 8 (0x890). The
+       slower α step bounds the overshoot, and the slower tap step keeps
+       the main tap from shrinking on the long-reach channel before α has
+       settled.
+     - Adaptation study in the verification plan, every case over 16 seeds
+       at both tap counts. Bench cases regenerated from the model with the
+       new reset values. Outcome: passed in the model.
+   * - DR49
+     - Noise alone drove every tap to 0 and α to 63, where ``y = 0`` is a
+       target and every slicer error is 0, so the lane never recovered when
+       the signal returned. From the reset values, a 1+0.75D stream could
+       lock with the main tap shrunk and α near 40.
+     - serious
+     - Only live words, with a sample outside -16 to 15, update the
+       accumulators (specification, Adaptation). No small change was found
+       that removes the wrong lock from every start.
+     - Model tests "live flag" and "silence, then signal"; bench ``adapt``
+       with quiet words. Outcome: the silence passes. The wrong lock on
+       1+0.75D from the reset values stays open on some seeds (verification
+       plan, Adaptation study).
+   * - DR50
+     - ``LANE_RESET`` read 0 after a fabric reset while the lane was still
+       in reset, because the fabric reset cleared its synchronizer, and a
+       ``LOAD`` held across the fabric reset was accepted.
+     - moderate
+     - The synchronizer of ``lane_rst_n`` has no reset and samples the pin
+       through the fabric reset.
+     - Bench ``both_reset``: fabric released 17 cycles before the lane,
+       STATUS and a ``LOAD`` at the first served edge. Outcome: passed.
+   * - DR51
+     - The address-phase registers have no reset and a pending transfer
+       held ``ahb_hreadyout`` low through the fabric reset, so a power-up
+       state holding a transfer kept ``ahb_hready`` low on a bus where it is
+       the slave's own ``ahb_hreadyout``, and a transfer that no master
+       issued completed after the reset.
+     - serious
+     - The slave is ready through its reset and answers a transfer whose
+       data phase begins in it with OKAY and no effect, so the registers
+       reload from the bus. The first address phase after the reset, at
+       edge 2 after the pin rises, is served (DR17).
+     - ``make power-up`` from three forced start states, with a fault that
+       restores the hold; bench ``fabric_reset`` and ``both_reset`` around
+       each reset edge. Outcome: passed.
+   * - DR52
+     - CI's floorplan check judged only the tile. With no placed top it
+       printed a note and passed, so a wrong pin edge, tile orientation or
+       channel width of the top would land green.
+     - moderate
+     - CI builds the top's floorplan, grid and placement in a folder of its
+       own from views of the placed tile and judges the top there. A
+       missing database fails the check, as it does in the scan flush and
+       the view report.
+     - ``make check-floorplan-fault`` with a pin on the wrong edge, two
+       14 µm channels and a missing database. Outcome: passed.

@@ -110,7 +110,9 @@ its own. ``CMD_BUSY`` or ``SNAP_BUSY`` is 1 from the accepted write until
 the lane's acknowledge has fallen again, about 8 ``fabric_clk`` cycles
 with both clocks running and never less than 5, because the request and
 the acknowledge each pass two synchronizer stages twice. ``FREEZE`` stops the tap and α updates, not the
-error count.
+error count. Taps and α also stay as they are for words whose 64 samples
+all lie between -16 and 15, as while the link partner is silent
+(specification, Adaptation).
 
 Responses
 ~~~~~~~~~

@@ -231,15 +231,23 @@ and ``w[8..11]`` from ``ovl_right``. The state is the current symbol b.
 The α statistic comes from the trellis and not from the slicer. A slicer
 that sees one sample can't tell ``(b, p)`` pairs apart whose targets
 coincide or nearly do, and its choice pulls α towards a wrong value from
-most starting points. The trellis decides over twelve samples. In the
-model, with the taps held, a 1+0.25D channel and noise of 3 codes, α then
-converges from every start from 0 to 63, while the slicer statistic locks
-away from 16 for starts of 22 and above. At lower noise some starts still
-lock away, and with taps and α adapted together there is no single resting
-point, so α drifts towards whichever split of the post-cursor the taps
-leave. These limits are listed in the design review. The α loop is longer
-than the tap loop (Adaptation), which costs nothing, because α does not
-enter the FFE.
+most starting points. The trellis decides over twelve samples. A model
+run that adapts α alone, which the hardware cannot do (``FREEZE`` stops
+both loops), shows the difference: on a 1+0.25D channel with noise of 3
+codes α converges from every start from 0 to 63, while the slicer
+statistic locks away from 16 for starts of 22 and above. At lower noise
+some starts still lock away, and with taps and α adapted together there is
+no single resting point, so α drifts towards whichever split of the
+post-cursor the taps leave. These limits are listed in the design review.
+
+The α loop is 22 advances against the taps' 9, so the α step must be small
+enough that the loop does not overshoot. At ``MU_ALPHA`` 6 one advance can
+move ``a`` by a whole code, and ``a`` limit-cycles by about ±10 codes, which
+the taps follow into wrong decisions. The α step must also not be slow
+against the tap step, or the main tap shrinks while ``a`` is still below
+the channel's value, because the slicer's outer targets then sit inside the
+constellation. The reset values ``MU_TAP`` 9 and ``MU_ALPHA`` 8 meet both
+in the model (verification plan, Adaptation study).
 
 Statistics and decoder (SEL2, DEC)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,15 +329,24 @@ groups, and the accumulators A take R2. Each tap accumulator is 17 bits
 
 .. code-block:: text
 
-   tap_acc[k] = sat17(tap_acc[k] - rz(S_tap[k] · 1024 / 2^mu_tap))    if fill ≥ 8  and not freeze
+   tap_acc[k] = sat17(tap_acc[k] - rz(S_tap[k] · 1024 / 2^mu_tap))    if fill ≥ 8, live(8), not freeze
    alpha_acc  = clamp(alpha_acc + rz(S_alpha · 1024 / 2^mu_alpha), 0, 65535)
-                                                                   if fill ≥ 22 and not freeze
+                                                           if fill ≥ 22, live(22), not freeze
    err_count  = min(err_count + S_err, 2^32 - 1)                    if fill ≥ 22
 
 where ``rz`` rounds toward zero, so that a statistic that averages zero
 moves an accumulator by nothing on average at every step size. The
 hardware shifts arithmetically and adds 1 to a negative step whose
 shifted-out bits are not all zero.
+
+``live(s)`` is the live flag of the word in stage s, the word whose sums R2
+holds. A word is live when one of its 64 samples lies outside -16 to 15
+(bits 6:4 not all equal). The flag is taken from ``adc_q`` at the advance
+that takes the word into X and passes down a 22-stage line beside R2. Noise
+alone, as while the link partner is silent, drives every tap to 0 and α to
+63, where ``y = 0`` is the target ``t(1, 2)``, every slicer error is 0 and
+nothing moves again. Without live words the accumulators hold instead. The
+error counter counts every word.
 
 A load command sets ``tap_acc[k] = init_tap[k]·1024`` and
 ``alpha_acc = init_alpha·1024`` and takes the control fields, in any

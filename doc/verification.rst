@@ -160,8 +160,11 @@ workload        2000   sustained traffic with adaptation from the reset values, 
 dropout         1600   long-reach channel with α moving between about 25 and 40, so the
                        targets change while words are in the trellis; run with random
                        drop-outs, at least one per hundred cycles, with bursts
-adapt           400    FREEZE by APPLY, LOAD in a pause, writes to every initial value right
-                       after LOAD, new step sizes, CLEAR, snapshot after each
+adapt           1170   FREEZE by APPLY, LOAD in a pause, writes to every initial value right
+                       after LOAD, new step sizes, CLEAR, snapshot after each; then
+                       ``MU_TAP`` and ``MU_ALPHA`` from 11 to 15, where the steps shift
+                       bits of the statistic out, and 160 quiet words of which some hold
+                       one sample of 16, −17, 15 or −16, to show the live flag
 saturate        342    FFE output clamped at 127 and −128, tap and α accumulators at both
                        limits with steps of 1 (``MU_TAP`` and ``MU_ALPHA`` 0)
 ahb             64     reset values, write and read back, misaligned, unmapped and read-only
@@ -184,6 +187,9 @@ scan_gates      160    three stretches of ``scan_en`` at 1 (30, 1 and 2 edges) w
                        pipeline full, ``dec_data`` checked at every such edge, each
                        followed by both resets, the register file's reset values and a
                        snapshot
+tile_boundary   300    precoded stream through 1+D without noise, α 63, frozen, where
+                       neighbouring tiles' windows take different paths of equal metric;
+                       ``adc_valid`` low before about 5 % of the words
 ==============  =====  ==================================================================
 
 In the expect file of ``scan_gates``, ``S <32 hex digits>`` lines give
@@ -224,6 +230,20 @@ old-plan slicer statistic                   the statistic of the original plan l
                                             channel's α from some starts
 decoding                                    on the short-reach channel, the decisions equal the sent
                                             data from word 300 on
+decoding across tiles                       on 1+D at α 63, frozen, noiseless and at σ 1, no wrong
+                                            symbol in 2,400 words (the neighbour's ``b[4i-1]`` gave
+                                            1,442 and 1,465, all at positions 4i)
+step rounding                               every statistic from −32 to 31 at every step size moves the
+                                            accumulators by the step rounded toward zero
+slowest steps                               ``MU_TAP`` and ``MU_ALPHA`` 15 on 1+0.25D at σ 1.5, which the
+                                            reset taps and ``a`` = 16 match: 3,000 words leave taps and
+                                            ``a`` unchanged with no wrong symbol (rounding toward minus
+                                            infinity drifted them and gave 2 wrong symbols)
+live flag                                   a word with one sample of 16 or −17 is live, with 15 or −16
+                                            it is not
+silence, then signal                        1,000 words of noise (σ 3) leave the reset values, and a
+                                            1+0.25D stream at σ 1.5 then has no wrong symbol in its
+                                            last 1,000 words (fails without the flag)
 generated cases                             the committed cases equal a fresh run of the generator,
                                             every line parses, epochs have the stated counts, and a
                                             replay of each script through a fresh model reproduces
@@ -246,15 +266,16 @@ Workload case, short-reach channel, σ = 0.7 ADC codes, reset values,
 ======  ====================================  ==  ===========
 words   taps 0 to 7                           a   error count
 ======  ====================================  ==  ===========
-100     3, 48, −3, −4, 0, 0, 0, 0             9   118
-250     2, 47, −12, −1, 0, 1, 0, 0            0   181
-500     2, 46, −12, −1, −1, 0, 0, 0           1   181
-2000    2, 46, −12, −1, 0, 1, 0, 0            0   181
+100     0, 48, −1, −1, 0, −1, −1, −1          14  169
+250     3, 47, −1, −4, 0, 0, 0, 0             14  295
+500     2, 47, −2, −4, −1, 0, 0, 0            14  295
+2000    2, 47, −4, −3, −1, 0, 0, 0            11  295
 ======  ====================================  ==  ===========
 
-The last decision error is in output word 177 of 1,979, and none follow.
-With the channel's α of 0.25 the taps take over the post-cursor and α
-settles near 0.
+None of the 1,979 output words has a wrong symbol. The error count is the
+slicer's, which differs from the trellis on ambiguous pairs (design review
+DR14). α stays near the channel's post-cursor while the taps take over a
+small part of it.
 
 In the α test the mean of the last 128 words lies between 15.75 and 15.98
 from every start, and every value between 13 and 19. The old-plan statistic

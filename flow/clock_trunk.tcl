@@ -387,10 +387,24 @@ proc split_long_leaves {span buffer} {
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
       [[lindex $group 0 1] getNet] setSigType CLOCK
+      if {$along_y} {
+        set input [[[[[lindex $group 0 1] getNet] getFirstOutput] getInst] findITerm A]
+        $input disconnect
+        $input connect [[[$driver getInst] findITerm A] getNet]
+      }
       incr index
     }
     puts [format "leaf %s: %d sinks over %.1f um in %s split into %d groups" [$net getName] [llength $sinks] \
       [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}] [expr {$along_y ? "y" : "x"}] [llength $groups]]
+    # A leaf split along y holds port registers of the west strip. Its group
+    # buffers take its driver's place, so that the split adds no stage: as a
+    # stage behind the driver, in the first design-fault run, the two groups of
+    # one such leaf came 36 ps after the strip's mean at SS and 66 ps at FF.
+    if {$along_y} {
+      set old_driver [$driver getInst]
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $net
+    }
     incr count
   }
   puts "long clock leaves split: $count"

@@ -45,7 +45,11 @@ foreach corner [list $slow_corner $fast_corner] {
 # A margin on hold covers the few ps that flat timing reads worse inside a
 # tile than the tile's own run does.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# The ADC registers' inputs have a minimum delay of 0 against the mean
+# arrival, so each takes three or four hold buffers. With the signal-presence
+# logic the top's 17,400 instances gave a limit (20 %) of 3,476 buffers,
+# which stopped the repair with 1,351 endpoints left (RSZ-0060).
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 # HOLD BUFFERS
 # Hold buffers gather where flops of different gated branches interleave,
 # such as the tile's east edge, where the scan and sample hops see up to 29 ps
