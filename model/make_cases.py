@@ -458,6 +458,16 @@ def adapt():
             word[generator.integers(WORD_SAMPLES)] = (15, -16)[index // 10 % 2]
     case.words(quiet)
     case.check_snapshot()
+
+    # one live sample in each word, at every position in turn, with steps large enough that every update
+    # shows in the snapshot; 22 quiet words let the last flag reach the alpha accumulator
+    for first in range(0, WORD_SAMPLES, 16):
+        case.load(list(INIT_TAPS), 16, False, 2, 2)
+        words = np.clip(np.round(generator.normal(0.0, 3.0, (38, WORD_SAMPLES))), -16, 15).astype(np.int64)
+        for index in range(16):
+            words[index, first + index] = generator.choice([16, 40, -17, -40])
+        case.words(words)
+        case.check_snapshot()
     case.words(channel.words(60))
     case.check_snapshot()
     return case

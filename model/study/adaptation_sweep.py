@@ -10,18 +10,20 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from channel import DELAY, GAIN, LONG_REACH, Channel  # noqa: E402
 from lane_model import INIT_TAPS, NUM_TAPS, SAMPLE_MAX, SAMPLE_MIN, WORD_SAMPLES, Lane, unpack_symbols  # noqa: E402
 
-# name: pulse, noise, words of signal, load of (alpha) or None, words of silence, judged output words
+# name: pulse, noise, words of signal, load of (alpha) or None, words of silence, judged output words, gain
 CASES = {
-    "matched_0.25": ((0.0, 1.0, 0.25), 1.5, 2850, None, 0, (300, None)),
-    "matched_0.5": ((0.0, 1.0, 0.5), 0.0, 8000, 32, 0, (300, None)),
-    "long_reach": (LONG_REACH, 1.0, 6000, None, 0, (300, None)),
-    "silence_0.25": ((0.0, 1.0, 0.25), 1.5, 3800, None, 300, (2300, 3800)),
-    "post_0.75": ((0.0, 1.0, 0.75), 1.0, 4500, None, 0, (3000, 4500)),
+    "matched_0.25": ((0.0, 1.0, 0.25), 1.5, 2850, None, 0, (300, None), 1.0),
+    "matched_0.5": ((0.0, 1.0, 0.5), 0.0, 8000, 32, 0, (300, None), 1.0),
+    "long_reach": (LONG_REACH, 1.0, 6000, None, 0, (300, None), 1.0),
+    "long_reach_0.9": (LONG_REACH, 1.0, 6000, None, 0, (300, None), 0.9),
+    "silence_0.25": ((0.0, 1.0, 0.25), 1.5, 3800, None, 300, (2300, 3800), 1.0),
+    "silence_1000": ((0.0, 1.0, 0.25), 1.5, 3800, None, 1000, (3000, 4500), 1.0),
+    "post_0.75": ((0.0, 1.0, 0.75), 1.0, 4500, None, 0, (3000, 4500), 1.0),
 }
 
 
 def run(name, seed, mu_tap, mu_alpha):
-    pulse, noise, words, alpha, silence, (first, last) = CASES[name]
+    pulse, noise, words, alpha, silence, (first, last), gain = CASES[name]
     lane = Lane()
     if alpha is None:
         lane.apply(False, mu_tap, mu_alpha)
@@ -29,7 +31,7 @@ def run(name, seed, mu_tap, mu_alpha):
         lane.load(INIT_TAPS, alpha, False, mu_tap, mu_alpha)
     generator = np.random.default_rng(seed + 1000)
     quiet = np.clip(np.floor(generator.normal(0.0, 3.0, (silence, WORD_SAMPLES)) + 0.5), SAMPLE_MIN, SAMPLE_MAX)
-    channel = Channel(seed, pulse, noise=noise, gain=GAIN)
+    channel = Channel(seed, pulse, noise=noise, gain=gain * GAIN)
     stream = np.concatenate([quiet.astype(np.int64), channel.words(words)])
 
     # output k carries the symbols of valid word k
