@@ -657,15 +657,16 @@ the outcome names the run that was made and says what is still open.
      - Each data-path survivor (2, 3, 5) is proved equal to the RTL on the
        smallest module that holds its argument, from a patch under
        ``tests/cases/mutants``, with the argument's input range stated as
-       an assumption. Survivors 9 and 18 are argued in the verification
-       plan with the bench runs that exercise their logic. The pending row
-       starts with ``tool:``.
+       an assumption. Survivors 9 and 18 (8 and 17 since the design-fault
+       change) are argued in the verification plan with the bench runs
+       that exercise their logic. The pending row starts with ``tool:``.
      - ``make check-mutants``: the three proofs pass (SAT, no model
        found); ``make check-mutants-fault``: each proof fails on a mutant
        of the same module that shows. Both run in CI. Survivor 18 changes
        only the ``CMD_BUSY`` bit on ``ahb_hrdata`` in the first cycle of a
-       fabric reset, while no transfer can complete (verification plan,
-       Mutants). The row stays open as a fault of the tool.
+       fabric reset, where a transfer has no effect and its read data no
+       meaning (verification plan, Mutants). The row stays open as a fault
+       of the tool.
    * - DR43
      - The project's latency report read two clock pins at 67.4 ps at TT on
        release 1.1: the inputs of the group buffers of the output
@@ -784,9 +785,12 @@ test that fails before the change and passes after it.
        slower α step bounds the overshoot, and the slower tap step keeps
        the main tap from shrinking on the long-reach channel before α has
        settled.
-     - Adaptation study in the verification plan, every case over 16 seeds
-       at both tap counts. Bench cases regenerated from the model with the
-       new reset values. Outcome: passed in the model.
+     - Adaptation study in the verification plan (16 seeds, ``NUM_TAPS``
+       8): no wrong symbol after word 300 on the matched 1+0.25D and 1+0.5D
+       streams and the long-reach channel (7/6: 16 seeds with 40 to 328).
+       Bench cases regenerated from the model with the new reset values.
+       Outcome: passed in the model. At 0.9 of the long-reach gain 12 of 16
+       seeds lock wrong, against 6 at 7/6, which stays open (DR49).
    * - DR49
      - Noise alone drove every tap to 0 and α to 63, where ``y = 0`` is a
        target and every slicer error is 0, so the lane never recovered when
@@ -797,9 +801,11 @@ test that fails before the change and passes after it.
        accumulators (specification, Adaptation). No small change was found
        that removes the wrong lock from every start.
      - Model tests "live flag" and "silence, then signal"; bench ``adapt``
-       with quiet words. Outcome: the silence passes. The wrong lock on
-       1+0.75D from the reset values stays open on some seeds (verification
-       plan, Adaptation study).
+       with quiet words and one live sample at every position. Outcome: 300
+       and 1,000 silent words then 1+0.25D, no wrong symbol on 16 seeds.
+       Open: from the reset values 1+0.75D locks wrong on 1 seed of 16 (392
+       wrong symbols), and the long-reach channel at 0.9 of its gain on 12
+       of 16 (verification plan, Adaptation study).
    * - DR50
      - ``LANE_RESET`` read 0 after a fabric reset while the lane was still
        in reset, because the fabric reset cleared its synchronizer, and a

@@ -461,6 +461,27 @@ routed layout. Release 1.1 therefore keeps the stopped clocks around a
 change; a release built with those constraints replaces them with the
 timed figure.
 
+Changes on main after release 1.1
+---------------------------------
+
+Main changes the function in ways that software and the bus see, with
+the same ports, outline and lane pitch (interface description):
+
+* ``CTRL`` resets to 0x0000_0890 (``MU_TAP`` 9, ``MU_ALPHA`` 8), and the
+  lane's own reset step sizes are the same. Software that wrote 0x670 to
+  get the reset behaviour writes 0x890.
+* During a fabric reset the AHB slave keeps ``ahb_hreadyout`` high, and a
+  transfer whose data phase begins in the reset gets OKAY with no effect.
+  The first transfer served is the one whose address phase is sampled at
+  the second ``fabric_clk`` edge after ``fabric_rst_n`` rises. A master in
+  the same reset domain needs no change.
+* ``LANE_RESET`` shows the lane's reset pin from the first transfer after a
+  fabric reset, so the two resets still need no order.
+* Taps and α hold while words carry no signal (every sample between -16
+  and 15), so a lane whose link partner falls silent keeps its settings.
+* The decisions change wherever neighbouring tiles took different paths
+  (near α = 63) and wherever step sizes above 10 are used.
+
 Open items for integration
 --------------------------
 

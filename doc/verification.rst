@@ -296,12 +296,42 @@ channel α  σ (codes)   starts that do not converge  where they end
 0.75       3.0         none
 =========  ==========  ===========================  ==============
 
-With ``MU_ALPHA`` at 6 the 22-advance α loop overshoots, and on channels
-with a post-cursor of 0.35 or more α swings by about ±8 codes. A step of
-2^−8 removed the swing, but on the long-reach channel it let the main tap
-shrink to 31 to 41 on one seed of eight, with a symbol error rate of 23 %,
-and 2^−9 did so on three of eight. The reset value stays at 6, which leaves
-a symbol error rate near 1e-3 on the long-reach channel.
+Adaptation study
+~~~~~~~~~~~~~~~~
+
+``model/study/adaptation_sweep.py`` runs the model from its reset state on
+streams of the form in the channel model, 16 seeds each, and counts wrong
+symbols in the judged output words. ``runs/adaptation_sweep.txt`` holds its
+output for ``--mu 9/8,7/6 --seeds 16`` with ``NUM_TAPS`` 8 on the current
+model (steps rounded toward zero, decoder from the own path, live words).
+Seeds with wrong symbols:
+
+==========================================  ==========  ================  ================
+stream (judged words)                       σ (codes)   ``MU`` 9/8        ``MU`` 7/6
+==========================================  ==========  ================  ================
+1+0.25D, reset values match (300 on)        1.5         none              none
+1+0.5D from a = 32, noiseless (300 on)      0           none              16 (40 to 122)
+long reach (300 on)                         1.0         none              16 (217 to 328)
+long reach at 0.9 of the gain (300 on)      1.0         16, 12 locked     16, 6 locked
+300 silent words, then 1+0.25D              3, 1.5      none              none
+1,000 silent words, then 1+0.25D            3, 1.5      none              none
+1+0.75D (3,000 to 4,500)                    1.0         1 (392)           16, 14 locked
+==========================================  ==========  ================  ================
+
+A locked seed ends with the main tap between 23 and 41 and 17,000 or more
+of the judged symbols wrong. At ``MU_ALPHA`` 6 the α loop limit-cycles, at 8 it overshoots
+by at most about 5 codes. While ``a`` is below the channel's value the
+slicer's outer targets sit inside the constellation and the main tap's
+statistic is positive, so a tap step faster than α's lets the main tap
+shrink first. ``MU_TAP`` 9 keeps it at 46 or above on the nominal long-reach
+channel, but at 0.9 of the gain 12 of 16 seeds still lock, against 6 at the
+old reset values. That is a weakness of the new reset values, listed with
+the wrong lock on 1+0.75D in the design review (DR49).
+
+A scratch study on the same model, not committed, found that a main-tap
+statistic taken only from positions whose slicer pair is (0, 0) or (3, 3)
+removed both locks on these streams at both tap counts. It changes the
+tile's slicer statistic and was not taken into this change.
 
 Coverage
 ~~~~~~~~
@@ -350,16 +380,17 @@ Mutants
   and predecessors 0 and 3 can tie.
 
 ``signoff run CONFIG --only mutants -j 4`` gave the figures below, with
-output folders under ``build/signoff``. The top's ten-run figure was
-repeated in ``mut_lane_before`` with the same draw, and the tile's comes from
-the earlier function checks.
+output folders under ``build/signoff``. The ten- and eleven-run figures
+are release 1.1's. The twelve-run figures are from the runs ``fn_tile`` and
+``fn_lane2`` on the design-fault change, where ``tile_boundary`` joined the
+bench.
 
-=============  ================  ===================  ================  ================
-level          caught, ten runs  caught, eleven runs  control logic     run, eleven runs
-=============  ================  ===================  ================  ================
-``mlse_tile``  27 of 30          30 of 30             not drawn         ``cov_mut_tile``
-``mlse_lane``  22 of 30          25 of 30             17 of 20 in both  ``cov_mut_lane``
-=============  ================  ===================  ================  ================
+=============  ================  ===================  ===================  ================
+level          caught, ten runs  caught, eleven runs  caught, twelve runs  control logic
+=============  ================  ===================  ===================  ================
+``mlse_tile``  27 of 30          30 of 30             30 of 30             not drawn
+``mlse_lane``  22 of 30          25 of 30             24 of 30             17 of 20
+=============  ================  ===================  ===================  ================
 
 At the top ``ties`` caught the slicer rounding constant (16 changed to 17,
 so a fraction of 17 rounds down) in tile 2, and two compare-tree terms of
@@ -373,11 +404,15 @@ bench alone, which is what counts at a release, the top stays at 25 of 30.
 In release 1.1 the shared branch-metric subtraction moved mutant 3 of the
 same draw, which 1.0 caught, onto the all-ones detect of one branch, where
 it survives. The top then catches 25 of 30 with ``scan_gates`` and 24 by its
-own bench (``signoff/pending``).
+own bench (``signoff/pending``). The design-fault change renumbered the
+draw's mutants, and its first run of the twelve-run bench left survivor 14,
+one position's live check in ``mlse_input`` held off. The ``adapt`` case
+then gained a live sample at every position, which catches it, and the top
+is again at 25 of 30 with ``scan_gates`` and 24 by its own bench.
 
 Sign-off replaces a mutant that a proof shows to change no output, but at
 the top that analysis did not run ("the design is too large"). The five
-survivors of the draw (2, 3, 5, 9 and 18) therefore stay in the count,
+survivors of the draw (2, 3, 5, 8 and 17) therefore stay in the count,
 although no legal input shows them. Each is argued below from the RTL and
 the specification.
 
@@ -445,9 +480,9 @@ row, which holds only bits 0 to 10, so the term is always 0. The proof runs
 on one FFE position with its own input widths and no assumption, through its
 P1, P2 and F registers. The fault holds bit 10 of c in the same term.
 
-Survivors 9 and 104 hold the enable of the error counter's clock gate at 1
-(``rtl/mlse_lms.sv:176``, ``u_lms.count_enable``), survivor 9 through
-``update_count`` in ``update_count | rst`` and 104 through that whole term.
+Survivors 8 and 105 hold the enable of the error counter's clock gate at 1
+(``rtl/mlse_lms.sv:209``, ``u_lms.count_enable``), survivor 8 through
+``update_count`` in ``update_count | rst`` and 105 through that whole term.
 The gate then opens at every ``lane_clk`` edge. The counter's register loads
 0 at a lane reset or a CLEAR, the saturated sum where ``update_count`` is 1,
 and its own value otherwise. CLEAR is qualified by ``command_perform`` in
@@ -470,7 +505,7 @@ count are:
   resets follow each stretch before the count is read, so it does not check
   the hold.
 
-Survivor 18 sits in ``rtl/mlse_sync.sv:14``, the ``if (rst)`` of
+Survivor 17 sits in ``rtl/mlse_sync.sv:12``, the ``if (rst)`` of
 ``u_fabric.u_cmd_ack_sync``, the fabric's two-flop synchronizer of
 ``cmd_ack``. It reads ``u_fabric_reset.stage2`` as 1 in the reset of the
 second stage ``q`` alone, and since the fabric reset is ``~stage2``, that
@@ -499,7 +534,7 @@ are:
   the command write, so that a reset meets every cycle of the handshake, and
   then poll STATUS and check the command's outcome. It also places transfers
   inside each reset and in the first cycle served after it. In a scratch build of
-  this run with a probe on the synchronizer, the first stage held 1 at the
+  this run on release 1.1's RTL with a probe on the synchronizer, the first stage held 1 at the
   first reset edge in 4 of the 13 steps across LOAD, and the run passed with
   the mutant in place.
 * ``+test=both_reset``, the same sweeps with both resets together. In the
@@ -507,9 +542,9 @@ are:
   run, because the lane reset had already cleared the acknowledge.
 
 The two other control survivors need timing that the interface leaves open.
-Survivor 94 performs a command in the rest of its request rather than in
+Survivor 95 performs a command in the rest of its request rather than in
 its first cycle, which repeats the command with the same result while
-``adc_valid`` is low. Survivor 108 copies the snapshot early, which shows
+``adc_valid`` is low. Survivor 109 copies the snapshot early, which shows
 only while ``SNAP_BUSY`` is 1.
 
 Flat timing
