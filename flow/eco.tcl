@@ -5,6 +5,27 @@ source flow/corners.tcl
 # The top's routed database comes through its slew repair (drv stage) and
 # its routing repair (reroute stage).
 set source [expr {$design eq "mlse_lane" ? "6_reroute" : "6_route"}]
+set drc_report [expr {$design eq "mlse_lane" ? "reroute_drc" : "route_drc"}]
+
+# MARKERS BETWEEN ABUTTING CELLS
+# A tile marker that the route stage's second route could not clear moves
+# one of its two cells by a site, in a session of its own
+# (flow/marker_moves.tcl).
+if {$design eq "mlse_tile"} {
+  set file [open build/$design/logs/route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$markers > 0} {
+    file delete -force build/$design/6_route_moved.odb
+    exec openroad -exit -no_init -threads [ord::thread_count] flow/marker_moves.tcl >@ stdout 2>@ stderr
+    if {![file exists build/$design/6_route_moved.odb]} {
+      error "the marker moves wrote no database"
+    }
+    set source 6_route_moved
+    set drc_report marker_route_drc
+  }
+}
+set ::env(ECO_SOURCE) $source
 read_db build/$design/$source.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -56,7 +77,7 @@ if {$design eq "mlse_lane"} {
 # Routing its nets again in this session took the tile from 14 violations to
 # 25 after six iterations of the whole design, so they are left for a repair
 # of their own.
-set file [open build/$design/logs/[expr {$design eq "mlse_lane" ? "reroute_drc" : "route_drc"}].rpt]
+set file [open build/$design/logs/$drc_report.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "router violations left: $violations"

@@ -2,7 +2,7 @@ source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL)_floorplan.tcl
 source flow/corners.tcl
 
-set source [expr {$design eq "mlse_lane" ? "6_reroute" : "6_route"}]
+set source $::env(ECO_SOURCE)
 read_db build/$design/$source.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
