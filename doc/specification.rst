@@ -485,7 +485,9 @@ lane snapshot         fabric              held data, qualified by the synchroniz
 each reset pin        own domain          two-flop reset synchronizer
 ====================  ==================  =============================================
 
-Synchronizers are the ``mlse_sync`` wrapper. Held data paths are bounded
+Synchronizers are the ``mlse_sync`` wrapper, cleared by the receiving
+domain's reset, except the fabric's copy of ``lane_rst_n``, which uses the
+reset synchronizer ``mlse_reset_sync`` and has no reset. Held data paths are bounded
 by ``set_max_delay`` of 1.0 ns with the hold check cut, which is shorter
 than the two synchronizer stages that qualify them.
 
