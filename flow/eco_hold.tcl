@@ -75,6 +75,16 @@ set file [open build/$design/logs/hold_cells.txt w]
 puts $file [join [lmap inst [concat $new $resized] { $inst getName }] \n]
 close $file
 
+# NOTHING TO REPAIR
+# Without a new or resized cell the eco stage's routed database stands,
+# fillers included. Routing it again changed no net and took over 20 minutes
+# in the first design-fault run.
+if {[llength $new] == 0 && [llength $resized] == 0} {
+  file copy -force build/$design/6_eco.odb build/$design/6_hold.odb
+  puts "no hold repair needed: the eco stage's database stands"
+  exit
+}
+
 # PLACEMENT OF THE NEW CELLS
 # Every other cell is locked, so only the new buffers and resized cells move.
 set locked {}
