@@ -736,7 +736,7 @@ Design faults after release 1.1
 Six faults of release 1.1's design and one of its CI were found after the
 release, each with a failing input. The RTL, specification, interface and
 model were changed together, and the design was laid out again in one run
-of the whole flow (closure record, Design fault run). Each row names the
+of the whole flow (design fault runs). Each row names the
 test that fails before the change and passes after it.
 
 .. list-table::

@@ -482,6 +482,12 @@ the same ports, outline and lane pitch (interface description):
 * The decisions change wherever neighbouring tiles took different paths
   (near α = 63) and wherever step sizes above 10 are used.
 
+Main was laid out again with these changes (design fault runs). Its
+tile reads ``SIGNOFF PASS`` and its top ``SIGNOFF OPEN`` on mutants alone,
+with the same outline and pins; the project's clock latency report misses
+its clock slew limit at TT there (92.2 ps, 113 pins). No release and no
+hand-off views have been built from it, so the figures above stay 1.1's.
+
 Open items for integration
 --------------------------
 

@@ -504,3 +504,13 @@ overflow and DRC have no figure until the clock tree and routing run.
      - route, drv and hold stages 0
      - die 482.3 x 261.6 µm
      - release 1.2 closure runs (whole top flow)
+   * - design-fault change, second run of the whole flow (tile with its
+       marker moved)
+     - sign-off of both levels
+     - +5.3 (top), +5.1 (tile)
+     - 0
+     - +15.4 ps top, +3.7 ps tile at FF
+     - 0
+     - 0 (sign-off)
+     - tile 33,157 cells, top 8,609 cells after synthesis
+     - design fault runs

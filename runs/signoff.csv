@@ -1,30 +1,30 @@
 name,figure,value
 mlse_lane,bench_cycles,2101
 mlse_lane,bench_symbols_per_cycle,64
-mlse_lane,cell_area_um2,2465.93
+mlse_lane,cell_area_um2,2573.82
 mlse_lane,core_area_um2,125917
 mlse_lane,die_area_um2,126177
-mlse_lane,excepted_endpoints,1788
+mlse_lane,excepted_endpoints,1275
 mlse_lane,exceptions,10
-mlse_lane,hold_slack_ns,0.014865
+mlse_lane,hold_slack_ns,0.015421
 mlse_lane,max_delays_ns,1
 mlse_lane,period_ns,1
-mlse_lane,power_mw,396.789
-mlse_lane,setup_slack_ns,0.010623
-mlse_lane,synth_cells,7896
-mlse_lane,timed_endpoints,13956
-mlse_lane,wire_length_um,459868
+mlse_lane,power_mw,404.67
+mlse_lane,setup_slack_ns,0.005318
+mlse_lane,synth_cells,8609
+mlse_lane,timed_endpoints,15801
+mlse_lane,wire_length_um,461848
 mlse_tile,bench_cycles,2101
 mlse_tile,bench_symbols_per_cycle,64
-mlse_tile,cell_area_um2,4321.48
+mlse_tile,cell_area_um2,4376.22
 mlse_tile,core_area_um2,6767.85
 mlse_tile,die_area_um2,6786.69
 mlse_tile,excepted_endpoints,0
-mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.002465
+mlse_tile,exceptions,1
+mlse_tile,hold_slack_ns,0.003686
 mlse_tile,period_ns,1
-mlse_tile,power_mw,23.5844
-mlse_tile,setup_slack_ns,0.005389
-mlse_tile,synth_cells,32558
-mlse_tile,timed_endpoints,15486
-mlse_tile,wire_length_um,155858
+mlse_tile,power_mw,24.0554
+mlse_tile,setup_slack_ns,0.005051
+mlse_tile,synth_cells,33157
+mlse_tile,timed_endpoints,19645
+mlse_tile,wire_length_um,159181

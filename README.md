@@ -9,7 +9,7 @@ bits. Taps and α adapt by sign-sign LMS, and an AHB-Lite register file on
 tile `mlse_tile` (four symbol positions each) in two rows around a horizontal
 spine that holds the control top `mlse_lane`.
 
-<img src="runs/mlse_lane_release_1_1.png" width="600" alt="Routed mlse_lane of release 1.1, 482.3 x 261.6 µm, M2 to M7 of its GDS (release record, Release 1.1 run)">
+<img src="runs/mlse_lane_design_faults.png" width="600" alt="Routed mlse_lane of the design-fault change, 482.3 x 261.6 µm, M2 to M7 of its GDS (design fault runs, second run)">
 
 ## Status
 
@@ -22,112 +22,106 @@ clock latency report misses its clock slew target at TT on 2 clock pins
 
 ### Since release 1.1
 
-Main carries changes that no release has built yet, each tried in scratch
-runs (release 1.2 closure runs):
+Main carries changes that no release has built yet.
 
-* `make check-mutants` proves the top's three data-path mutant survivors
-  equal to the RTL on the smallest module that holds each argument, and CI
-  runs it with its fault (verification plan, Mutants).
-* The clock stage moves the output-register leaf driver that stood 67 µm
-  from its loads. On a scratch run of the whole top flow from release 1.1's
-  placement the two slow pins read 35.7 and 35.3 ps at TT after the route,
-  no clock pin exceeds 60 ps on the final layout, the latency report passes
-  at every corner, and sign-off's timing and clock checks pass (setup
-  +6.6 ps, hold +16.0 ps, port registers 36.4 ps).
-* `scan_en` is timed in the shift mode at both levels, with both shift
-  clocks from one source in phase, and the top's hold stage mends its
-  nearest loads on the routed layout. On the same scratch run sign-off's
-  shift mode passes with it timed (+710.5 ps setup at SS, +16.0 ps hold at
-  FF; design review DR44).
-* The drv and hold stages route only the nets that they change, which
-  leaves every other net's wires as the route stage left them but saves
-  little time (38 and 48 min for the drv stage in two scratch runs, 45 min
-  in release 1.1), and the specification's insertion split follows the
-  measured trees (310 ps to the tile pins, 240 ps inside the tile).
+* Design faults of release 1.1, each mended with a test that fails before
+  the change (design review DR46 to DR52): LMS steps rounded toward zero,
+  the decoder's `b[4i-1]` taken from the tile's own survivor path, `CTRL`
+  reset step sizes of 9 and 8 in place of 7 and 6, accumulators that hold
+  while words carry no signal, `LANE_RESET` visible from the first transfer
+  after a fabric reset, an AHB slave that stays ready through its reset,
+  and CI's floorplan check judging the top on a placement of its own.
+* The release 1.2 items, tried in scratch runs of 1.1's layout (release 1.2
+  closure runs): SAT proofs of the top's three data-path mutant survivors,
+  the moved output-register leaf driver, `scan_en` timed in the shift mode,
+  and changed-net routes in the drv and hold stages.
 
-Release 1.2 has not been built.
+Main's RTL and flow were laid out again in one run of the whole flow on
+this machine from an empty `build/` (design fault runs, second run; the
+tile's flow on commit 80b7b38 with its eco stage on 568d22f, the top's on
+422d214). Sign-off on that layout: the tile reads `SIGNOFF PASS` (27
+checks) and the top `SIGNOFF OPEN` on its mutants alone (28 checks pass,
+levels included), so the design is **not signed off**. The top's setup is
++5.3 ps at SS, hold +15.4 ps at FF, the shift mode +813.3 ps with
+`scan_en` timed, and the port registers lie within 36.4 ps of their mean.
+The own checks are in the run record.
 
 ## Targets and results
 
-Sign-off figures come from each level's whole `signoff run` in the release 1.1
-run, and flat figures from the own checks that `make signoff` ran after them
-on the same databases (release record, Release 1.1 run). Release 1.0's figures
-are in its release record (Release 1.0 run).
+Sign-off figures come from each level's whole `signoff run`, and flat figures
+from the own checks run after them on the same databases: release 1.1's in its
+release record (Release 1.1 run), main's in the design fault runs record
+(second run). Release 1.0's figures are in its release record (Release 1.0
+run). The record column names where 1.1's figure is given.
 
-| target | limit | 1.1 measured | record |
-| --- | --- | --- | --- |
-| lane clock, tile | 1.0 GHz at SS | setup +5.4 ps, all modes and corners (sign-off) | release record |
-| hold, tile | met at FF | +2.5 ps (sign-off) | release record |
-| lane and fabric clocks, top | 1.0 GHz, 400 MHz | setup +10.6 ps at SS, shift +341.3 ps (sign-off); flat +5.4 ps (a tile path), shift +341.3 ps | release record |
-| hold, top | met at FF | +14.9 ps in both modes (sign-off); flat +2.5 ps (a tile path), tile to top +7.4 ps | release record |
-| lane clock insertion | 590 ps, tiles included | tile 207.5 ps; flat 537.7 ps at SS | release record |
-| skew | 100 ps | tile 23.4 ps; flat 77.9 ps at SS over both levels; tile pins spread 23.7 ps | release record |
-| port registers from their level's mean | 50 ps | tile 10.2 ps; top 40.8 ps at SS, 32.8 at TT, 28.1 at FF, fabric clock 7.3 ps (sign-off) | release record |
-| clock slew at TT | 60 ps | tile 25.7 ps; top 42.5 ps at the flops (sign-off); flat 67.4 ps at every clock pin, 2 over, a miss | release record |
-| transition at the tile clock pins | tile's driver model, 29.5 ps at SS | 22.7 to 24.9 ps at SS | release record |
-| static IR drop, tile | 0.5 % | 0.091 % at the workload's 23.6 mW (sign-off) | release record |
-| static IR drop, top | 2.5 % | 0.85 % VDD, 1.34 % VSS from the bump model (sign-off) | release record |
-| routing and DRC | clean | both levels clean (sign-off); the top's route, drv and hold stages ended with 0 violations | release record |
-| slew | 320 ps at every corner, tile inputs included | tile 301.4 ps, top 275.4 ps at SS (sign-off); flat none over | release record |
-| LVS | clean | both levels pass | release record |
-| decisions, taps, α against the model | bit exact | 12 of 12 bench runs on the RTL; the 11 functional runs on both levels' synthesized and final netlists | sign-off `bench`, `gatesim` |
-| random valid drop-outs | at least 1 per 100 cycles | 48 drop-outs in 1,958 cycles (longest burst 11, longest valid run 58), bit exact on the RTL and both levels' netlists | bench `dropout`, `gatesim` |
-| throughput | 64 symbols per valid word | `FIGURE symbols_per_cycle 64` | bench `workload` |
-| adaptation loop | at most 11 cycles | 9 advances | model test |
-| coverage | 90 % of lines and branches | tile 100 % and 100 %, top 100 % and 99.1 % | function checks |
-| mutants, tile | 85 % of 30 | 30 of 30 | function checks |
-| mutants, top | 85 % of 30 | 25 of 30 (24 by the design's own bench), a miss | verification plan, Mutants |
-| outline | about 2:1, fixed at RTL freeze | 482.274 x 261.630 µm (1.84:1), 126,177 µm², within the 1.1 goal of 126,178 µm² | specification, Floorplan |
-| channels between tiles | at most 12 µm | 1.122 µm | `make check-floorplan` |
-| tile start utilization | 58 % | 58.0 % at the floorplan | `make check-floorplan` |
-| routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5, top on M2-M7; sign-off routing passes at both levels | release record |
-| SLVT share | at most 32 % a level | tile 24.1 %, top 6.0 % (final netlists) | `make report-layout` |
-| scan chains flushed | every chain | the tile's chain of 3,796 flops and the top's 17 chains (3,887 or 3,888 flops through each tile, 270 on `fabric_clk`), final netlists | `make scan-flush` |
-| tile cells | about 25,000, corrected at trial synthesis | 32,558 | area record |
-| top's own cells | about 12,000, corrected at trial synthesis | 7,896 | trial synthesis |
+| target | limit | 1.1 measured | main, design-fault run | record |
+| --- | --- | --- | --- | --- |
+| lane clock, tile | 1.0 GHz at SS | setup +5.4 ps, all modes and corners (sign-off) | setup +5.1 ps (sign-off) | release record |
+| hold, tile | met at FF | +2.5 ps (sign-off) | +3.7 ps (sign-off) | release record |
+| lane and fabric clocks, top | 1.0 GHz, 400 MHz | setup +10.6 ps at SS, shift +341.3 ps (sign-off); flat +5.4 ps (a tile path), shift +341.3 ps | setup +5.3 ps at SS, shift +813.3 ps (sign-off); flat +5.1 ps, shift +813.3 ps | release record |
+| hold, top | met at FF | +14.9 ps in both modes (sign-off); flat +2.5 ps (a tile path), tile to top +7.4 ps | +15.4 ps in both modes (sign-off); flat +3.7 ps (a tile path), shift +3.7 ps | release record |
+| lane clock insertion | 590 ps, tiles included | tile 207.5 ps; flat 537.7 ps at SS | tile 207.0 ps; top registers 483.4 ps at SS (sign-off); flat 527.0 ps at SS | release record |
+| skew | 100 ps | tile 23.4 ps; flat 77.9 ps at SS over both levels; tile pins spread 23.7 ps | tile 26.7 ps, top registers 63.0 ps (sign-off); flat 62.3 ps at SS over both levels; tile pins spread 18.0 ps | release record |
+| port registers from their level's mean | 50 ps | tile 10.2 ps; top 40.8 ps at SS, 32.8 at TT, 28.1 at FF, fabric clock 7.3 ps (sign-off) | tile 15.7 ps, top 36.4 ps (sign-off) | release record |
+| clock slew at TT | 60 ps | tile 25.7 ps; top 42.5 ps at the flops (sign-off); flat 67.4 ps at every clock pin, 2 over, a miss | tile 23.5 ps, top 44.5 ps at the flops (sign-off); flat 92.2 ps at the input of one west-strip group buffer, 113 clock pins over 60, a miss | release record |
+| transition at the tile clock pins | tile's driver model, 29.5 ps at SS | 22.7 to 24.9 ps at SS | 7.5 ps under the tile's driver model at SS | release record |
+| static IR drop, tile | 0.5 % | 0.091 % at the workload's 23.6 mW (sign-off) | 0.099 % at the workload's 24.1 mW (sign-off) | release record |
+| static IR drop, top | 2.5 % | 0.85 % VDD, 1.34 % VSS from the bump model (sign-off) | 1.37 % from the bump model (sign-off) | release record |
+| routing and DRC | clean | both levels clean (sign-off); the top's route, drv and hold stages ended with 0 violations | both levels clean (sign-off); every route ended with 0 violations | release record |
+| slew | 320 ps at every corner, tile inputs included | tile 301.4 ps, top 275.4 ps at SS (sign-off); flat none over | sign-off's electrical check passes at both levels; flat none over | release record |
+| LVS | clean | both levels pass | both levels pass | release record |
+| decisions, taps, α against the model | bit exact | 12 of 12 bench runs on the RTL; the 11 functional runs on both levels' synthesized and final netlists | 12 of 12 bench runs on the RTL; sign-off `gatesim` 24 of 24 items at the top | sign-off `bench`, `gatesim` |
+| random valid drop-outs | at least 1 per 100 cycles | 48 drop-outs in 1,958 cycles (longest burst 11, longest valid run 58), bit exact on the RTL and both levels' netlists | same case, bit exact on the RTL and both levels' netlists | bench `dropout`, `gatesim` |
+| throughput | 64 symbols per valid word | `FIGURE symbols_per_cycle 64` | `FIGURE symbols_per_cycle 64` | bench `workload` |
+| adaptation loop | at most 11 cycles | 9 advances | 9 advances | model test |
+| coverage | 90 % of lines and branches | tile 100 % and 100 %, top 100 % and 99.1 % | tile 100 % and 100 %, top 100 % and 99.1 % | function checks |
+| mutants, tile | 85 % of 30 | 30 of 30 | 30 of 30 | function checks |
+| mutants, top | 85 % of 30 | 25 of 30 (24 by the design's own bench), a miss | 25 of 30 (24 by the design's own bench), a miss | verification plan, Mutants |
+| outline | about 2:1, fixed at RTL freeze | 482.274 x 261.630 µm (1.84:1), 126,177 µm², within the 1.1 goal of 126,178 µm² | 482.274 x 261.630 µm, unchanged | specification, Floorplan |
+| channels between tiles | at most 12 µm | 1.122 µm | 1.122 µm | `make check-floorplan` |
+| tile start utilization | 58 % | 58.0 % at the floorplan | 59.0 % at the floorplan (58 ± 2) | `make check-floorplan` |
+| routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5, top on M2-M7; sign-off routing passes at both levels | as in 1.1; sign-off routing passes at both levels | release record |
+| SLVT share | at most 32 % a level | tile 24.1 %, top 6.0 % (final netlists) | tile 23.9 %, top 6.3 % (final netlists) | `make report-layout` |
+| scan chains flushed | every chain | the tile's chain of 3,796 flops and the top's 17 chains (3,887 or 3,888 flops through each tile, 270 on `fabric_clk`), final netlists | the tile's chain of 3,862 flops and the top's 17 chains (3,955 flops through each tile, 270 on `fabric_clk`), final netlists | `make scan-flush` |
+| tile cells | about 25,000, corrected at trial synthesis | 32,558 | 33,157 after synthesis | area record |
+| top's own cells | about 12,000, corrected at trial synthesis | 7,896 | 8,609 after synthesis | trial synthesis |
 
 ## Open items
 
 * Top mutants (`signoff/pending`): 25 of 30 caught with the `scan_gates` extra
   bench (83.3 %, at least 85 %), 24 by the design's own bench, which is what
   counts at the release bars. Sign-off's own analysis did not run on the five
-  survivors ("the design is too large"), which are argued unobservable
-  (verification plan, Mutants).
-* Clock slew at TT (own check `report-latency-TT`, design review DR29): 67.4
-  and 67.2 ps at the inputs of the two split buffers of one output-register
-  leaf, 2 of 97,328 clock pins over 60 ps, while sign-off passes at 42.5 ps at
-  the flops (release record, Release 1.1 run). Changed on main, not yet
-  released (DR43).
-* The spine centre is the top's most congested region. A scratch rebuild
-  whose repairs took another path sent one output-register leaf net of
-  `clknet_4_5` over the north tiles at its global route (126.7 ps of clock
-  slew at TT on the estimate, port registers 83.5 ps from their mean at SS),
-  so any change to the top's placement or repairs can reopen the clock
-  check (release 1.2 closure runs, DR43).
-* `scan_en` in the shift mode: release 1.1 holds it constant, so its tree
-  (1.78 ns at SS to the last `SE` pin on 1.0's layout) is timed by no check
-  and the integration notes ask for stopped clocks around a change. The flat
-  shift sessions put a rising case on the clock gates' `SE` pins, since
-  OpenSTA drops an `ICGx1`'s rising arc when its test enable is held at 1
-  (`tests/cases/shift_icg`). Changed on main, not yet released.
-* The tile clock pins arrive 275.4 to 299.1 ps at SS, over release 1.1's
-  specification of 270 ps (design review DR20). Main's specification gives 310.
-* The drv and hold stages each route every net again after changing a few
-  nets (45 min each, release record, Release 1.1 run). Changed on main, not
-  yet released (DR45).
+  survivors ("the design is too large"), which are argued unobservable, three
+  of them by SAT proofs (verification plan, Mutants).
+* Adaptation from the reset values (design review DR48, DR49): on 16 seeds in
+  the model, 1+0.75D at σ 1.0 locks wrong on one (392 wrong symbols), and the
+  long-reach channel at 0.9 of its gain on 12 (6 at release 1.1's step sizes).
+  A main-tap statistic from the outer slicer pairs removed both in a scratch
+  study, but it changes the tile and was not taken (verification plan,
+  Adaptation study).
+* Clock slew at TT (own check `report-latency-TT`, `signoff/pending`): 92.2 ps
+  at the input of a group buffer of the west strip's leaf 7, and 113 clock pins
+  over 60 ps, on the design-fault run's layout. Its first run split that leaf
+  along y behind its driver, which put its ADC registers 66 ps late at FF, and
+  the clock stage now hangs the group buffers on the driver's input net, whose
+  wire to the far group is long (design fault runs). Sign-off's clocks check
+  passes (44.5 ps at the flops). The release 1.2 scratch run of 1.1's
+  placement had no clock pin over 60 ps.
+* The spine centre is the top's most congested region, so any change to the
+  top's placement or repairs can send a clock leaf net over the tiles and
+  reopen the clock check (design review DR43).
 * The flow's two-corner timing sessions read input budgets tens of picoseconds
   worse than sign-off's one-corner sessions, and its repairs work on those
   figures (design review DR38).
-* The tile's SLVT share is 24.1 % (1.0: 11.1 %), as synthesis maps 23.5 % of
-  its cells to SLVT with the xp cells (area record, Cell list). Its leakage
-  was not figured apart from the total.
+* The tile's SLVT share is 23.3 % after synthesis, as synthesis maps many of
+  its cells to SLVT with the xp cells (area record, Cell list).
 * Findings on 1.0's layout that no check judges stay open (design review DR22,
   DR24, DR25), as do the adaptation's limits (DR13, DR14).
 
 ## Releases
 
 | release | commit | built by | verdict |
-| --- | --- | --- | --- |
+| --- | --- | --- | --- | --- |
 | 1.0 | 428b595 | `make -j2 signoff` from a clean checkout (3 h 14 min), then `make handoff` (release record, Release 1.0 run) | tile and top `SIGNOFF PASS`; at the release bars tile `SIGNOFF PASS`, top `SIGNOFF FAIL` on mutants (25 of 30); own clock latency report misses at TT (`signoff/pending`); not signed off |
 | 1.1 | 606e7a3 | `make -j2 signoff` from a clean checkout (4 h 43 min), then `make handoff` (release record, Release 1.1 run) | tile `SIGNOFF PASS`, top `SIGNOFF OPEN` on mutants alone (25 of 30, `signoff/pending`); at the release bars tile `SIGNOFF PASS`, top `SIGNOFF FAIL` on mutants (24 of 30); own clock latency report misses at TT on 2 pins (67.4 ps); not signed off |
 
