@@ -214,7 +214,7 @@ and ``w[8..11]`` from ``ovl_right``. The state is the current symbol b.
   4i-1 and the own positions). At step j in 4..8, state b's row becomes the
   row of ``p*`` with slot ``j-4`` set to b. At steps 9 to 12 it becomes the
   row of ``p*``.
-* At the same steps each row also carries the α product of its branch,
+* At steps 5 to 8 each row also carries the α product of its branch,
   ``q = sgn(w[j-1] - t(b, p*)) · sgn(s(p*))``, coded in 2 bits, and passes
   it on in the same way.
 * Which TL a value uses follows from the stage that computes it. S1 uses
