@@ -188,7 +188,10 @@ the position is ``b_{p*}`` and its error ``e = e_{p*}``. For every tap k
 
    stat_tap[k] = Σ_m sgn(e[4i+m]) · sgnx(x[4i+m-k])      (-4..4, 4 bits)
 
-The sample signs come from the X window of the same word, delayed to C.
+except for the main tap, k = ``INIT_MAIN_TAP``, whose sum counts only the
+positions whose slicer pair ``(b_{p*}, p*)`` is (0, 0) or (3, 3), the two
+outermost targets. The sample signs come from the X window of the same
+word, delayed to C.
 
 The slicer symbols go down a delay line that lines them up with SEL.
 
@@ -243,11 +246,20 @@ post-cursor the taps leave. These limits are listed in the design review.
 The α loop is 22 advances against the taps' 9, so the α step must be small
 enough that the loop does not overshoot. At ``MU_ALPHA`` 6 one advance can
 move ``a`` by a whole code, and ``a`` limit-cycles by about ±10 codes, which
-the taps follow into wrong decisions. The α step must also not be slow
-against the tap step, or the main tap shrinks while ``a`` is still below
-the channel's value, because the slicer's outer targets then sit inside the
-constellation. The reset values ``MU_TAP`` 9 and ``MU_ALPHA`` 8 meet both
-in the model (verification plan, Adaptation study).
+the taps follow into wrong decisions.
+
+The main tap's statistic is taken at the outermost targets alone. While
+``a`` is below the channel's value, the slicer's outer targets sit inside
+the constellation. With every position counted, the main tap then shrank
+before ``a`` had settled, and the smaller constellation fitted another
+labelling of the sixteen targets that neither statistic pulls back: the
+long-reach channel at 0.9 of its gain locked so on 5 of 8 seeds in the
+model. ``t(0, 0)`` and ``t(3, 3)`` are the lowest and highest targets for
+every ``a``, so a sample sliced to them is not one of another pair, and
+their errors measure the constellation's extent against the targets'
+whatever the labelling of the others. With it the model acquires every
+stream of the Adaptation study (verification plan) from the reset values,
+``MU_TAP`` 9 and ``MU_ALPHA`` 8.
 
 Statistics and decoder (SEL2, DEC)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

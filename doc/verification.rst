@@ -207,7 +207,7 @@ Model tests
 -----------
 
 ``python3 -m pytest model/test_lane_model.py`` runs the model's own tests
-in about 31 s on two cores.
+in about 2 minutes on four cores.
 
 ==========================================  ============================================================
 test                                        checks
@@ -244,6 +244,12 @@ live flag                                   a word with one sample of 16 or −1
 silence, then signal                        1,000 words of noise (σ 3) leave the reset values, and a
                                             1+0.25D stream at σ 1.5 then has no wrong symbol in its
                                             last 1,000 words (fails without the flag)
+acquisition from the reset settings         generated streams into a lane from both resets, judged on
+                                            wrong symbols, none allowed: the long-reach channel at 0.9
+                                            of its gain (8 seeds) and 0.85 (4 seeds), σ 1, words 1,500
+                                            to 3,000; 1+0.75D at σ 1, words 3,000 to 4,500 (16 seeds);
+                                            1+0.25D at σ 1.5 and noiseless 1+0.5D from ``a`` = 32,
+                                            words 300 to 3,000 (4 seeds each)
 generated cases                             the committed cases equal a fresh run of the generator,
                                             every line parses, epochs have the stated counts, and a
                                             replay of each script through a fresh model reproduces

@@ -36,6 +36,7 @@ WINDOW = PACKAGE["WINDOW"]
 ACC_FRACTION = PACKAGE["ACC_FRACTION"]
 INIT_TAPS = tuple(PACKAGE["INIT_MAIN_VALUE"] if k == PACKAGE["INIT_MAIN_TAP"] else 0
                   for k in range(NUM_TAPS))
+INIT_MAIN_TAP = PACKAGE["INIT_MAIN_TAP"]
 INIT_ALPHA = PACKAGE["INIT_ALPHA"]
 INIT_MU_TAP = PACKAGE["INIT_MU_TAP"]
 INIT_MU_ALPHA = PACKAGE["INIT_MU_ALPHA"]
@@ -265,6 +266,10 @@ class Lane:
         c_symbol = np.take_along_axis(self.s1_symbol, best_pair[..., None], axis=-1)[..., 0]
         error_sign = np.sign(np.take_along_axis(self.s1_error, best_pair[..., None], axis=-1)[..., 0])
         c_stat = (error_sign[:, :, None] * self.s1_sign[:, FFE_INDEX]).sum(axis=1)
+        # The main tap's statistic counts only positions whose slicer pair (symbol, previous symbol) is (0, 0) or
+        # (3, 3), the outermost targets, whose error follows the main tap and alpha together.
+        outer = ((c_symbol == 0) & (best_pair == 0)) | ((c_symbol == 3) & (best_pair == 3))
+        c_stat[:, INIT_MAIN_TAP] = (outer * error_sign * self.s1_sign[:, FFE_INDEX][:, :, INIT_MAIN_TAP]).sum(axis=1)
 
         # W
         left = np.concatenate([self.wrap_eq[None, :], self.d1_eq[:-1]])

@@ -12,7 +12,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_cases  # noqa: E402
-from channel import DELAY, GAIN, SHORT_REACH, Channel  # noqa: E402
+from channel import DELAY, GAIN, LONG_REACH, SHORT_REACH, Channel  # noqa: E402
 from lane_model import (ACC_FRACTION, EQ_MAX, EQ_MIN, INIT_ALPHA, INIT_MU_ALPHA, INIT_MU_TAP, INIT_TAPS,  # noqa: E402
                         LEVEL_SIGN, NUM_TAPS, PACKAGE, STAGE, WORD_SAMPLES, Lane, metric_less, min_of_four,
                         pack_symbols, round_saturate, targets, unpack_samples, unpack_symbols, unsigned_less,
@@ -221,6 +221,47 @@ def test_slowest_steps_hold_a_matched_channel():
     drift.append(lane.alpha_accumulator - (16 << ACC_FRACTION))
     assert (taps, alpha, wrong) == (INIT_TAPS, 16, 0)
     assert max(abs(value) for value in drift) < 1 << (ACC_FRACTION - 2), drift
+
+
+# JOINT ADAPTATION FROM THE RESET SETTINGS
+# Generated cases: the precoded stream through a channel into a lane from both resets with no register write, or
+# with one load of alpha where given, at the reset step sizes, judged on wrong symbols in a window of output words.
+# name: pulse, share of GAIN, noise in ADC codes, alpha loaded or None, judged output words [first, last), seeds
+ADAPTATION_CASES = {
+    # Below the reset value of alpha the outer targets sit inside the constellation; with every slicer pair in the
+    # main tap's statistic, the main tap shrank to about 41 before alpha settled and the lane locked in another
+    # labelling of the targets (5 of 8 seeds).
+    "long_reach_0.9": (LONG_REACH, 0.9, 1.0, None, (1500, 3000), range(1, 9)),
+    "long_reach_0.85": (LONG_REACH, 0.85, 1.0, None, (1500, 3000), range(1, 5)),
+    # The same cause on 1 + 0.75D: the main tap fell to 44 with alpha near 32 and the lane stayed there for
+    # thousands of words (seed 25: 8,255 wrong; seeds 31, 36 and 44: 1 to 3 wrong; seeds 1 to 48 were run).
+    "post_0.75": ((0.0, 1.0, 0.75), 1.0, 1.0, None, (3000, 4500), [*range(1, 13), 25, 31, 36, 44]),
+    # The channel that the reset taps and alpha match, and a noiseless 1 + 0.5D from alpha 32. At the step sizes
+    # 7 and 6 alpha limit-cycled on the second and the taps followed it into wrong decisions (20 to 70 wrong a
+    # seed); the first decided without error at those step sizes too, and guards the matched channel.
+    "matched_0.25": ((0.0, 1.0, 0.25), 1.0, 1.5, None, (300, 3000), range(1, 5)),
+    "matched_0.5": ((0.0, 1.0, 0.5), 1.0, 0.0, 32, (300, 3000), range(1, 5)),
+}
+
+
+def adaptation_wrong(name, seed):
+    pulse, share, noise, alpha, (first, last), _ = ADAPTATION_CASES[name]
+    channel = Channel(seed, pulse, noise=noise, gain=share * GAIN)
+    lane = Lane()
+    if alpha is not None:
+        lane.load(INIT_TAPS, alpha, False, INIT_MU_TAP, INIT_MU_ALPHA)
+    # output k carries the symbols of word k
+    outputs = [output for output in map(lane.advance, channel.words(last + STAGE["DEC"])) if output is not None]
+    assert len(outputs) >= last
+    return int(wrong_symbols(outputs[:last], channel, first=first).size)
+
+
+@pytest.mark.parametrize("name", list(ADAPTATION_CASES))
+def test_reset_settings_acquire(name):
+    seeds = list(ADAPTATION_CASES[name][-1])
+    with Pool(4) as pool:
+        wrong = pool.starmap(adaptation_wrong, [(name, seed) for seed in seeds])
+    assert wrong == [0] * len(seeds), f"wrong symbols by seed {dict(zip(seeds, wrong))}"
 
 
 def channel_alpha(start, words=400, noise=3.0, true_alpha=16):

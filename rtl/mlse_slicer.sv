@@ -33,6 +33,8 @@ module mlse_slicer
   candidate_t [TILE_POSITIONS-1:0][3:0]             s1;
   logic [TILE_POSITIONS-1:0][1:0]                   symbol_next;
   logic [TILE_POSITIONS-1:0]                        error_nonzero;
+  logic [TILE_POSITIONS-1:0]                        outer_nonzero;
+  logic                                             s1_spread;
   logic [TILE_POSITIONS-1:0]                        error_negative;
   logic [NUM_TAPS-1:0][STAT_BITS-1:0]               stat_next;
   logic [SIGN_STAGES-1:0][WINDOW-1:0]               sign_delay;
@@ -101,20 +103,39 @@ module mlse_slicer
     end
   end
 
+  // Whether a is above 0, so that t(3, 3) is the highest target alone (the targets of the four previous
+  // symbols are equal only at a = 0), with the a of the same S1.
   always_ff @(posedge s1_clk) begin
     s1 <= s1_next;
+    s1_spread <= lowest[3] != lowest[0];
   end
 
   // C LEAST ERROR OVER THE PREVIOUS SYMBOL
   for (genvar m = 0; m < TILE_POSITIONS; m++) begin : g_c_position
     logic [3:0][MAGNITUDE_BITS-1:0] magnitude;
     logic [3:0]                     nonzero;
+    logic [3:0]                     outer;
     logic [1:0]                     best;
 
     for (genvar p = 0; p < 4; p++) begin : g_candidate
       assign magnitude[p] = s1[m][p].magnitude;
       assign nonzero[p] = |s1[m][p].magnitude;
     end
+
+    logic [3:0]                     clamped_above;
+
+    // Slicer pairs (0, 0) and (3, 3): the outermost targets, whose error alone feeds the main tap's
+    // statistic. Formed beside the minimum, so that only a select remains after it. Where all four
+    // candidates are clamped above, their magnitudes tie here, while the least error is t(3, 3)'s for
+    // every a above 0 and t(3, 0)'s at a = 0; below, the least is t(0, 0)'s, which the tie picks too.
+    // Above on some candidates and below on the others cannot occur, since t(0, p+1) - t(3, p) < 33.
+    for (genvar p = 0; p < 4; p++) begin : g_clamped
+      assign clamped_above[p] = &s1[m][p].magnitude && !s1[m][p].negative;
+    end
+    assign outer[0] = nonzero[0] && (s1[m][0].symbol == 2'd0);
+    assign outer[1] = 1'b0;
+    assign outer[2] = 1'b0;
+    assign outer[3] = nonzero[3] && (s1[m][3].symbol == 2'd3);
 
     mlse_min4 #(
       .WIDTH   (MAGNITUDE_BITS),
@@ -127,6 +148,7 @@ module mlse_slicer
 
     assign symbol_next[m] = s1[m][best].symbol;
     assign error_nonzero[m] = nonzero[best];
+    assign outer_nonzero[m] = outer[best] || (&clamped_above && s1_spread);
     assign error_negative[m] = s1[m][best].negative;
   end
 
@@ -136,9 +158,11 @@ module mlse_slicer
 
     for (genvar m = 0; m < TILE_POSITIONS; m++) begin : g_term
       logic sample_negative;
+      logic counted;
 
       assign sample_negative = sign_delay[SIGN_STAGES-1][m-k+NUM_TAPS-1];
-      assign term[m] = !error_nonzero[m] ? STAT_BITS'(0) : (error_negative[m] ^ sample_negative) ? STAT_BITS'(-1) : STAT_BITS'(1);
+      assign counted = (k == INIT_MAIN_TAP) ? outer_nonzero[m] : error_nonzero[m];
+      assign term[m] = !counted ? STAT_BITS'(0) : (error_negative[m] ^ sample_negative) ? STAT_BITS'(-1) : STAT_BITS'(1);
     end
 
     assign stat_next[k] = term[0] + term[1] + term[2] + term[3];

@@ -16,6 +16,8 @@ CASES = {
     "matched_0.5": ((0.0, 1.0, 0.5), 0.0, 8000, 32, 0, (300, None), 1.0),
     "long_reach": (LONG_REACH, 1.0, 6000, None, 0, (300, None), 1.0),
     "long_reach_0.9": (LONG_REACH, 1.0, 6000, None, 0, (300, None), 0.9),
+    "long_reach_0.9_late": (LONG_REACH, 1.0, 3000, None, 0, (1500, 3000), 0.9),
+    "long_reach_0.85_late": (LONG_REACH, 1.0, 3000, None, 0, (1500, 3000), 0.85),
     "silence_0.25": ((0.0, 1.0, 0.25), 1.5, 3800, None, 300, (2300, 3800), 1.0),
     "silence_1000": ((0.0, 1.0, 0.25), 1.5, 3800, None, 1000, (3000, 4500), 1.0),
     "post_0.75": ((0.0, 1.0, 0.75), 1.0, 4500, None, 0, (3000, 4500), 1.0),
@@ -69,8 +71,8 @@ def main():
         print(f"NUM_TAPS {NUM_TAPS}, MU_TAP {mu_tap}, MU_ALPHA {mu_alpha}")
         for name in options.cases.split(","):
             rows = [row for row in results if row[0] == name]
-            print(f"  {name:13s} wrong " + " ".join(f"{row[2]:6d}" for row in rows))
-            print(f"  {'':13s} main  " + " ".join(f"{row[3]:6d}" for row in rows))
+            print(f"  {name:20s} wrong " + " ".join(f"{row[2]:6d}" for row in rows))
+            print(f"  {'':20s} main  " + " ".join(f"{row[3]:6d}" for row in rows))
 
 
 if __name__ == "__main__":
