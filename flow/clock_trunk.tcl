@@ -286,7 +286,7 @@ proc point_along {from to share} {
 }
 
 proc split_long_leaves {span buffer} {
-  global far_group_distance far_group_share far_group_buffer
+  global far_group_distance far_group_share far_group_buffer west_group_share
   set block [ord::get_db_block]
   set count 0
   foreach net [$block getNets] {
@@ -364,6 +364,12 @@ proc split_long_leaves {span buffer} {
       lappend group $sink
     }
     lappend groups $group
+    # A group of a leaf split along y hangs on the net of the leaf driver's
+    # parent, so its distance is counted from the parent.
+    set parent NULL
+    if {$along_y} {
+      set parent [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
     set index 0
     foreach group $groups {
       set pins {}
@@ -378,8 +384,14 @@ proc split_long_leaves {span buffer} {
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       set from [list [pin_x $driver] [ord::dbu_to_microns [[[$driver getInst] getBBox] yMin]]]
+      if {$along_y && $parent ne "NULL"} {
+        set from [list [pin_x $parent] [ord::dbu_to_microns [[[$parent getInst] getBBox] yMin]]]
+      }
       set cell $buffer
-      if {[distance $from [list $x $y]] > $far_group_distance} {
+      if {$along_y && [distance $from [list $x $y]] > $span} {
+        lassign [point_along $from [list $x $y] $west_group_share] x y
+        set cell $far_group_buffer
+      } elseif {[distance $from [list $x $y]] > $far_group_distance} {
         lassign [point_along $from [list $x $y] $far_group_share] x y
         set cell $far_group_buffer
       }
@@ -400,6 +412,10 @@ proc split_long_leaves {span buffer} {
     # buffers take its driver's place, so that the split adds no stage: as a
     # stage behind the driver, in the first design-fault run, the two groups of
     # one such leaf came 36 ps after the strip's mean at SS and 66 ps at FF.
+    # A group further than clock_leaf_span from the parent gets a BUFx8 part
+    # of the way towards it (west_group_share): at its own middle, 54 um from
+    # the parent, the far group's BUFx4 input read 92.2 ps of clock slew at TT
+    # on the second design-fault run's routed layout.
     if {$along_y} {
       set old_driver [$driver getInst]
       odb::dbInst_destroy $old_driver

@@ -18,6 +18,9 @@ if {$design eq "mlse_tile"} {
   source flow/clock_balance.tcl
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -balance_levels -repair_clock_nets
+  # No clock buffer drives more than eight buffers (flow/clock_fanout.tcl).
+  source flow/clock_fanout.tcl
+  split_wide_clock_buffers 8 $clock_root_buffer
   set_propagated_clock [all_clocks]
   balance_branches [clock_gates] $clock_balance_buffer $clock_balance_delay $clock_balance_rounds
 } else {

@@ -51,6 +51,7 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_SL
 set far_group_distance 80       ;# um from its driver to a far leaf group
 set far_group_share 0.65         ;# of the way from the driver to a far leaf group
 set far_group_buffer BUFx8_ASAP7_75t_SL
+set west_group_share 0.5        ;# of the way from the parent to a far group of a leaf split along y
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set fabric_root_buffer BUFx24_ASAP7_75t_SL ;# drives a tile row's height of wire
 set tile_pin_buffer BUFx8_ASAP7_75t_SL
