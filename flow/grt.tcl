@@ -33,6 +33,13 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+# The timing repairs load drivers after the slew repair: on the adaptation
+# and clock slew run's tile an INVx1 ended the stage with 18 loads, two of
+# them hold buffers, at 293.8 ps on this estimate and 342.6 ps on the routed
+# layout (320 ps limit), so the tile repairs slew once more.
+if {$design eq "mlse_tile"} {
+  repair_design -slew_margin $slew_margin
+}
 global_route -start_incremental
 set_placement_padding -instances [get_cells -quiet hold*] -left 1 -right 1
 detailed_placement
