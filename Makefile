@@ -1,10 +1,11 @@
 # THREADS
 # Routing results depend on the thread count, which is pinned for each level
-# and is part of every stage's input record. Eight for each level, so that a
-# top stage and a tile stage or sign-off run side by side on 15 cores; the
-# 1.1 top's scratch runs that routed clean ran at eight.
+# and is part of every stage's input record. Eight for the tile, so that a
+# tile stage and a sign-off run side by side on 15 cores. Fourteen for the
+# top, whose stages run after the tile's and take most of a whole flow's
+# time (the design-fault run's top at eight: route 53 min, drv 41, hold 40).
 THREADS_tile := 8
-THREADS_lane := 8
+THREADS_lane := 14
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAGE := sh flow/stage.sh
@@ -95,7 +96,7 @@ tile-grt lane-grt: %-grt: %-cts
 # DETAILED ROUTE
 tile-route lane-route: %-route: %-grt
 	@$(STAGE) $(LEVEL_$*) route build/$(LEVEL_$*)/6_route.odb \
-	  flow/route.tcl flow/route_markers.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
+	  flow/route.tcl flow/route_markers.tcl flow/eco_route.tcl flow/corners.tcl $(STAGE_CONFIG_$*) $(SDC_$*) build/$(LEVEL_$*)/5_grt.odb $(VIEWS_$*) -- \
 	  $(OPENROAD_$*) flow/route.tcl
 
 # SLEW REPAIR ON THE ROUTED TOP

@@ -54,6 +54,9 @@ proc route_changed_nets {input output drc_report antenna_report} {
   }
 }}
     puts $file "puts \"nets whose wires were removed in this attempt: \[llength \$names\]\""
+    # Access points of every instance, not only of those on unrouted nets,
+    # since the router's repair also takes up routed nets.
+    puts $file pin_access
     # Up to 20 iterations, as in the full routes of these stages: the drv
     # stage's first trial kept two markers from its 4th iteration to its 12th.
     puts $file [list detailed_route -output_drc $drc_report -or_seed 1 -verbose 1 -droute_end_iter 20]

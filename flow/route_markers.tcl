@@ -39,7 +39,15 @@ foreach net $marker_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc build/$design/logs/route_drc.rpt -or_seed 1 -verbose 1 \
-  -droute_end_iter $::env(ROUTE_END_ITER)
-check_antennas -report_file build/$design/logs/route_antennas.rpt
-write_db build/$design/6_route_second.odb
+write_db build/$design/6_route_markers_placed.odb
+
+# The route goes through the changed-net route of the ECO stages, which
+# starts again with one more net unwired where the router stops on DRT-1231:
+# the adaptation and clock slew run's tile stopped there at the D pin of a
+# trellis metric register in its repair of about 300 markers that the
+# router's own check finds on the routed database.
+source flow/eco_route.tcl
+set eco_route_attempts 8
+set extra [route_changed_nets build/$design/6_route_markers_placed.odb build/$design/6_route_second.odb \
+             build/$design/logs/route_drc.rpt build/$design/logs/route_antennas.rpt]
+puts "nets routed again after DRT-1231: [llength $extra] [join $extra { }]"
