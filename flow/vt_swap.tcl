@@ -60,6 +60,47 @@ for {set round 0} {$round < 100} {incr round} {
     break
   }
 }
+
+# SLOW LOADS
+# The driver of a signal net with a load over slew_swap_target at SS on
+# this extraction moves from LVT to its SLVT twin, which keeps the wires:
+# on the adaptation and clock slew run's second tile a NAND2xp33 drove six
+# loads, two of them hold buffers, at 321.7 ps against the 320 ps limit.
+set slew_swap_target 310.0
+set slow_drivers {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_swap_target} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![dict exists $slow_drivers [$inst getName]]} {
+      dict set slow_drivers [$inst getName] [list $inst [get_full_name $pin] $slew]
+    }
+  }
+}
+dict for {name entry} $slow_drivers {
+  lassign $entry inst load slew
+  set master [$inst getMaster]
+  if {[$master isSequential] || [string match ICG* [$master getName]] || [string match clk* $name] ||
+      ![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    puts [format "slow load %s (%.1f ps): driver %s %s left" $load $slew $name [$master getName]]
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  lappend swaps $name $twin
+  puts [format "slow load %s (%.1f ps): driver %s to %s" $load $slew $name $twin]
+}
+puts "drivers of slow loads: [dict size $slow_drivers]"
+
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
