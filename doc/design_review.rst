@@ -789,8 +789,8 @@ test that fails before the change and passes after it.
        8): no wrong symbol after word 300 on the matched 1+0.25D and 1+0.5D
        streams and the long-reach channel (7/6: 16 seeds with 40 to 328).
        Bench cases regenerated from the model with the new reset values.
-       Outcome: passed in the model. At 0.9 of the long-reach gain 12 of 16
-       seeds lock wrong, against 6 at 7/6, which stays open (DR49).
+       Outcome: passed in the model. The wrong locks at 0.9 of the
+       long-reach gain are DR53's.
    * - DR49
      - Noise alone drove every tap to 0 and α to 63, where ``y = 0`` is a
        target and every slicer error is 0, so the lane never recovered when
@@ -798,14 +798,11 @@ test that fails before the change and passes after it.
        lock with the main tap shrunk and α near 40.
      - serious
      - Only live words, with a sample outside -16 to 15, update the
-       accumulators (specification, Adaptation). No small change was found
-       that removes the wrong lock from every start.
+       accumulators (specification, Adaptation). The wrong lock on 1+0.75D
+       is DR53's.
      - Model tests "live flag" and "silence, then signal"; bench ``adapt``
        with quiet words and one live sample at every position. Outcome: 300
        and 1,000 silent words then 1+0.25D, no wrong symbol on 16 seeds.
-       Open: from the reset values 1+0.75D locks wrong on 1 seed of 16 (392
-       wrong symbols), and the long-reach channel at 0.9 of its gain on 12
-       of 16 (verification plan, Adaptation study).
    * - DR50
      - ``LANE_RESET`` read 0 after a fabric reset while the lane was still
        in reset, because the fabric reset cleared its synchronizer, and a
@@ -840,3 +837,55 @@ test that fails before the change and passes after it.
        the view report.
      - ``make check-floorplan-fault`` with a pin on the wrong edge, two
        14 µm channels and a missing database. Outcome: passed.
+
+Findings on the design-fault layout
+-----------------------------------
+
+Two faults remained after the design-fault runs, each with a failing input.
+The RTL, specification, model and flow were changed together and the design
+was laid out again in one run of the whole flow (adaptation and clock slew
+runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, outcome
+   * - DR53
+     - From both resets with no register write, the long-reach channel at
+       0.9 of its gain (σ 1) locked on 5 of 8 seeds with 10,749 to 21,821
+       of 96,000 judged symbols wrong and the main tap near 41, and stayed
+       there; at 0.85 on 4 of 4. 1+0.75D stayed for
+       thousands of words with the main tap at 44 (8,255 wrong on one seed
+       of 48). While ``a`` is below the channel's value the slicer's outer
+       targets sit inside the constellation, the main tap shrinks first,
+       and the smaller constellation fits another labelling of the targets.
+     - serious
+     - The main tap's statistic counts only positions whose slicer pair is
+       (0, 0) or (3, 3), the lowest and highest targets for every ``a``
+       (specification, Slicer and tap statistics; Adaptation). The other
+       taps and α are unchanged.
+     - Model test "acquisition from the reset settings": the long-reach
+       channel at 0.9 (8 seeds) and 0.85 (4), 1+0.75D (16, with the 4 that
+       failed), 1+0.25D at σ 1.5 and noiseless 1+0.5D from ``a`` = 32 (4
+       each), no wrong symbol allowed; it fails on the model before the
+       change. Adaptation study at both tap counts; bench cases regenerated,
+       16 of 16 bench runs bit exact. Outcome: passed.
+   * - DR54
+     - The project's latency report read 92.2 ps of clock slew at TT at the
+       input of the far group buffer of the west strip's leaf 7, which hung
+       54 µm from its parent, and 67.2 ps at the inputs of the 16 BUFx12
+       that the root buffer of the trellis gate of step 8 drove alone in
+       every tile: 113 clock pins over 60 ps (release 1.1: 67.4 ps, 2 pins).
+     - moderate
+     - Top: a group of a leaf split along y counts its distance from the
+       parent whose net it hangs on, and a far one gets a BUFx8 halfway
+       there. Tile: no clock buffer drives more than eight buffers; wider
+       ones have their loads split in two halves behind a BUFx12 each,
+       before the branch balance.
+     - ``make report-latency`` on the adaptation and clock slew run's
+       layout (run record). Outcome: not yet run.

@@ -481,12 +481,16 @@ the same ports, outline and lane pitch (interface description):
   and 15), so a lane whose link partner falls silent keeps its settings.
 * The decisions change wherever neighbouring tiles took different paths
   (near α = 63) and wherever step sizes above 10 are used.
+* The main tap adapts from the positions sliced to the lowest or highest
+  target alone, so the lane acquires the long-reach channel at 0.85 and 0.9
+  of its gain and 1+0.75D from its reset settings, where it locked wrong
+  before (verification plan, Adaptation study). Taps and α take other
+  paths during acquisition than before.
 
-Main was laid out again with these changes (design fault runs). Its
-tile reads ``SIGNOFF PASS`` and its top ``SIGNOFF OPEN`` on mutants alone,
-with the same outline and pins; the project's clock latency report misses
-its clock slew limit at TT there (92.2 ps, 113 pins). No release and no
-hand-off views have been built from it, so the figures above stay 1.1's.
+Main is being laid out again with these changes (adaptation and clock slew
+runs), with the same outline and pins; its top's run had not finished when
+this was written. No release and no hand-off views have been built from
+main, so the figures above stay 1.1's.
 
 Open items for integration
 --------------------------

@@ -309,35 +309,39 @@ Adaptation study
 streams of the form in the channel model, 16 seeds each, and counts wrong
 symbols in the judged output words. ``runs/adaptation_sweep.txt`` holds its
 output for ``--mu 9/8,7/6 --seeds 16`` with ``NUM_TAPS`` 8 on the current
-model (steps rounded toward zero, decoder from the own path, live words).
-Seeds with wrong symbols:
+model (main-tap statistic from the outermost slicer pairs). The same
+command at ``--mu 9/8`` on a copy of the model whose package reads
+``NUM_TAPS`` 14, not committed, gave the same table but for the wrong
+counts of the long-reach channel at 0.9 from word 300 on (50 to 284) and
+of 1+0.75D's least main tap (42 to 46). Seeds with wrong symbols:
 
 ==========================================  ==========  ================  ================
 stream (judged words)                       σ (codes)   ``MU`` 9/8        ``MU`` 7/6
 ==========================================  ==========  ================  ================
 1+0.25D, reset values match (300 on)        1.5         none              none
-1+0.5D from a = 32, noiseless (300 on)      0           none              16 (40 to 122)
-long reach (300 on)                         1.0         none              16 (217 to 328)
-long reach at 0.9 of the gain (300 on)      1.0         16, 12 locked     16, 6 locked
+1+0.5D from a = 32, noiseless (300 on)      0           none              16 (67 to 138)
+long reach (300 on)                         1.0         none              16 (69 to 131)
+long reach at 0.9 of the gain (300 on)      1.0         16 (48 to 415)    16 (32 to 82)
+long reach at 0.9 (1,500 to 3,000)          1.0         none              16 (4 to 27)
+long reach at 0.85 (1,500 to 3,000)         1.0         none              16 (5 to 19)
 300 silent words, then 1+0.25D              3, 1.5      none              none
 1,000 silent words, then 1+0.25D            3, 1.5      none              none
-1+0.75D (3,000 to 4,500)                    1.0         1 (392)           16, 14 locked
+1+0.75D (3,000 to 4,500)                    1.0         none              11 (4 to 38)
 ==========================================  ==========  ================  ================
 
-A locked seed ends with the main tap between 23 and 41 and 17,000 or more
-of the judged symbols wrong. At ``MU_ALPHA`` 6 the α loop limit-cycles, at 8 it overshoots
-by at most about 5 codes. While ``a`` is below the channel's value the
-slicer's outer targets sit inside the constellation and the main tap's
-statistic is positive, so a tap step faster than α's lets the main tap
-shrink first. ``MU_TAP`` 9 keeps it at 46 or above on the nominal long-reach
-channel, but at 0.9 of the gain 12 of 16 seeds still lock, against 6 at the
-old reset values. That is a weakness of the new reset values, listed with
-the wrong lock on 1+0.75D in the design review (DR49).
+No seed locks: from word 500 on, the main tap's least value is 46 on the
+long-reach channel, 49 or 50 at 0.9 and 0.85 of its gain, and 42 or 43 on
+1+0.75D at 9/8. The wrong symbols of the long-reach channel
+at 0.9 from word 300 on fall in its acquisition, before word 1,500. At
+``MU_ALPHA`` 6 the α loop limit-cycles, at 8 it overshoots by at most about
+5 codes, so the step sizes 7 and 6 keep deciding a few symbols wrong on
+every stream but the matched and silent ones.
 
-A scratch study on the same model, not committed, found that a main-tap
-statistic taken only from positions whose slicer pair is (0, 0) or (3, 3)
-removed both locks on these streams at both tap counts. It changes the
-tile's slicer statistic and was not taken into this change.
+With every position in the main tap's statistic, the model of the
+design-fault run locked 12 of these 16 long-reach seeds at 0.9 (main tap
+near 41, 17,000 or more of the judged symbols wrong) and decided 392
+symbols of one 1+0.75D seed wrong. The model test "acquisition from the
+reset settings" holds the judged windows at zero wrong symbols.
 
 Coverage
 ~~~~~~~~
@@ -358,8 +362,12 @@ The runs were written to ``build/signoff/cov_tile`` and ``cov_lane`` for
 ten runs and to ``cov_tile_after`` and ``cov_lane_after`` for eleven. The
 ``ties`` case adds no line or branch and was added for the mutants below.
 
+On main's RTL (``signoff run CONFIG --only lock,design,bench,coverage,mutants
+-j 4`` at commit f82f629) the tile reads 118 of 118 lines and 34 of 34
+branches, the top 317 of 317 lines and 111 of 112 branches.
+
 The one branch not reached is the saturation of the 32-bit error counter in
-``mlse_lms`` (``rtl/mlse_lms.sv:260``, the ``'1`` arm). It needs 2^32
+``mlse_lms`` (``rtl/mlse_lms.sv:295``, the ``'1`` arm). It needs 2^32
 slicer errors, that is at least 67,108,864 valid words with every decision
 in error, and no register presets the counter. It is reachable, so it
 stays counted rather than excluded.

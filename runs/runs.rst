@@ -514,3 +514,21 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 0 (sign-off)
      - tile 33,157 cells, top 8,609 cells after synthesis
      - design fault runs
+   * - adaptation and clock slew change, first tile route
+     - tile routed; sign-off's electrical check fails one net (342.6 ps at SS)
+     - +5.3 (tile, flow)
+     - 0
+     - +2.0 ps tile at FF (flow)
+     - 0
+     - 0
+     - tile 34,144 cells after synthesis
+     - adaptation and clock slew runs
+   * - adaptation and clock slew change, second tile route (slew repaired again at grt, LVT drivers of slow loads to SLVT)
+     - tile routed, views written; the top's run on them started
+     - +5.1 (tile, flow)
+     - 0
+     - +1.0 ps tile at FF (flow)
+     - 0
+     - 0 (route, marker nets routed again)
+     - tile 34,144 cells after synthesis
+     - adaptation and clock slew runs

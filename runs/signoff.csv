@@ -16,15 +16,15 @@ mlse_lane,timed_endpoints,15801
 mlse_lane,wire_length_um,461848
 mlse_tile,bench_cycles,2101
 mlse_tile,bench_symbols_per_cycle,64
-mlse_tile,cell_area_um2,4376.22
+mlse_tile,cell_area_um2,4462.11
 mlse_tile,core_area_um2,6767.85
 mlse_tile,die_area_um2,6786.69
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
-mlse_tile,hold_slack_ns,0.003686
+mlse_tile,hold_slack_ns,0.002496
 mlse_tile,period_ns,1
-mlse_tile,power_mw,24.0554
-mlse_tile,setup_slack_ns,0.005051
-mlse_tile,synth_cells,33157
-mlse_tile,timed_endpoints,19645
-mlse_tile,wire_length_um,159181
+mlse_tile,power_mw,24.2839
+mlse_tile,setup_slack_ns,0.005499
+mlse_tile,synth_cells,34144
+mlse_tile,timed_endpoints,19655
+mlse_tile,wire_length_um,164872

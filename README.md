@@ -31,30 +31,39 @@ Main carries changes that no release has built yet.
   while words carry no signal, `LANE_RESET` visible from the first transfer
   after a fabric reset, an AHB slave that stays ready through its reset,
   and CI's floorplan check judging the top on a placement of its own.
+* Two faults of the design-fault layout, mended with tests that fail before
+  the change (design review DR53, DR54): the main tap adapts from the
+  outermost slicer pairs alone, so the lane acquires the long-reach channel
+  at 0.85 and 0.9 of its gain and 1+0.75D from its reset settings, and the
+  clock stages split every tile clock buffer that drove more than eight
+  buffers and place a far west-strip group buffer halfway from its parent.
 * The release 1.2 items, tried in scratch runs of 1.1's layout (release 1.2
   closure runs): SAT proofs of the top's three data-path mutant survivors,
   the moved output-register leaf driver, `scan_en` timed in the shift mode,
   and changed-net routes in the drv and hold stages.
 
-Main's RTL and flow were laid out again in one run of the whole flow on
-this machine from an empty `build/` (design fault runs, second run; the
-tile's flow on commit 80b7b38 with its eco stage on 568d22f, the top's on
-422d214). Sign-off on that layout: the tile reads `SIGNOFF PASS` (27
-checks) and the top `SIGNOFF OPEN` on its mutants alone (28 checks pass,
-levels included), so the design is **not signed off**. The top's setup is
-+5.3 ps at SS, hold +15.4 ps at FF, the shift mode +813.3 ps with
-`scan_en` timed, and the port registers lie within 36.4 ps of their mean.
-The own checks are in the run record.
+The design-fault change was laid out in one run of the whole flow on this
+machine from an empty `build/` (design fault runs, second run; the tile's
+flow on commit 80b7b38 with its eco stage on 568d22f, the top's on
+422d214): tile `SIGNOFF PASS` (27 checks), top `SIGNOFF OPEN` on its
+mutants alone (28 checks pass, levels included). Main's tile RTL and both
+levels' clock stages have changed since (design review DR53, DR54), and
+main was laid out again in one `make -j2 lane` (adaptation and clock slew
+runs). Its tile reads `SIGNOFF PASS` (27 checks: setup +5.5 ps at SS, hold
++2.5 ps at FF, clock slew 24.4 ps at the flops) and misses the project's
+start-utilization target (60.2 %, Open items). The top's run on that tile
+had not finished when this was written, so the top's figures below are
+still the design-fault run's and the design is **not signed off**.
 
 ## Targets and results
 
 Sign-off figures come from each level's whole `signoff run`, and flat figures
 from the own checks run after them on the same databases: release 1.1's in its
-release record (Release 1.1 run), main's in the design fault runs record
-(second run). Release 1.0's figures are in its release record (Release 1.0
+release record (Release 1.1 run), the design-fault run's in the design fault
+runs record (second run). Release 1.0's figures are in its release record (Release 1.0
 run). The record column names where 1.1's figure is given.
 
-| target | limit | 1.1 measured | main, design-fault run | record |
+| target | limit | 1.1 measured | design-fault run | record |
 | --- | --- | --- | --- | --- |
 | lane clock, tile | 1.0 GHz at SS | setup +5.4 ps, all modes and corners (sign-off) | setup +5.1 ps (sign-off) | release record |
 | hold, tile | met at FF | +2.5 ps (sign-off) | +3.7 ps (sign-off) | release record |
@@ -93,28 +102,26 @@ run). The record column names where 1.1's figure is given.
   counts at the release bars. Sign-off's own analysis did not run on the five
   survivors ("the design is too large"), which are argued unobservable, three
   of them by SAT proofs (verification plan, Mutants).
-* Adaptation from the reset values (design review DR48, DR49): on 16 seeds in
-  the model, 1+0.75D at σ 1.0 locks wrong on one (392 wrong symbols), and the
-  long-reach channel at 0.9 of its gain on 12 (6 at release 1.1's step sizes).
-  A main-tap statistic from the outer slicer pairs removed both in a scratch
-  study, but it changes the tile and was not taken (verification plan,
-  Adaptation study).
 * Clock slew at TT (own check `report-latency-TT`, `signoff/pending`): 92.2 ps
   at the input of a group buffer of the west strip's leaf 7, and 113 clock pins
-  over 60 ps, on the design-fault run's layout. Its first run split that leaf
-  along y behind its driver, which put its ADC registers 66 ps late at FF, and
-  the clock stage now hangs the group buffers on the driver's input net, whose
-  wire to the far group is long (design fault runs). Sign-off's clocks check
-  passes (44.5 ps at the flops). The release 1.2 scratch run of 1.1's
-  placement had no clock pin over 60 ps.
+  over 60 ps, 112 of them at the inputs of the buffers that one root buffer of
+  a trellis gate drove alone in every tile, on the design-fault run's layout
+  (design review DR54). Main's clock stages mend both causes; the project's
+  report has not yet run on main's layout.
+* Tile start utilization (own check `check-floorplan`, also in CI): 60.2 % at
+  the floorplan on main's tile against the requirements' 58 % (the check
+  allows 2 points), a miss, so CI fails on it. The outline is frozen, and the
+  synthesis of main's tile gave 34,144 cells against the design-fault run's
+  33,157, while the main tap's gating adds one flop and about 50 gates; the
+  rest is the same logic mapped otherwise (adaptation and clock slew runs).
 * The spine centre is the top's most congested region, so any change to the
   top's placement or repairs can send a clock leaf net over the tiles and
   reopen the clock check (design review DR43).
 * The flow's two-corner timing sessions read input budgets tens of picoseconds
   worse than sign-off's one-corner sessions, and its repairs work on those
   figures (design review DR38).
-* The tile's SLVT share is 23.3 % after synthesis, as synthesis maps many of
-  its cells to SLVT with the xp cells (area record, Cell list).
+* The tile's SLVT share is 21.4 % after synthesis on main, as synthesis maps
+  many of its cells to SLVT with the xp cells (area record, Cell list).
 * Findings on 1.0's layout that no check judges stay open (design review DR22,
   DR24, DR25), as do the adaptation's limits (DR13, DR14).
 
