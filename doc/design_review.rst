@@ -844,7 +844,7 @@ Findings on the design-fault layout
 Two faults remained after the design-fault runs, each with a failing input.
 The RTL, specification, model and flow were changed together and the design
 was laid out again in one run of the whole flow (adaptation and clock slew
-runs).
+runs), which showed the last three rows.
 
 .. list-table::
    :header-rows: 1
@@ -888,4 +888,26 @@ runs).
        ones have their loads split in two halves behind a BUFx12 each,
        before the branch balance.
      - ``make report-latency`` on the adaptation and clock slew run's
-       layout (run record). Outcome: not yet run.
+       layout (run record). Outcome: no tile clock pin and no west-strip
+       pin over 60 ps; open: 80.6 ps at TT at the input of the delay buffer
+       that the branch balance put at the LMS ``r2`` clock gate, 54 µm from
+       its driver, one pin over (release 1.1: 67.4 ps, 2 pins).
+   * - DR55
+     - The tile's synthesis after DR53 gave 34,144 cells against 33,157, so
+       with the frozen outline the tile started at 60.2 % utilization
+       against the requirements' 58 % (``make check-floorplan``, 2 points
+       allowed).
+     - moderate
+     - The slicer forms the main tap's gating after the select of the
+       least error instead of beside it, the same function.
+     - Synthesis alone: 33,794 cells, 59.8 % at the floorplan; bench 16 of
+       16 bit exact. Outcome: not laid out yet.
+   * - DR56
+     - On the adaptation and clock slew run's top the QN of
+       ``u_fabric.phase_word[7]_reg`` drove its net's four pins at up to
+       382.2 ps at SS (sign-off ``electrical``, 320 ps). The drv stage adds
+       relays only for loads 20 µm or more from the driver and upsizes only
+       inverters and buffers.
+     - moderate
+     - None yet.
+     - Open.

@@ -487,10 +487,13 @@ the same ports, outline and lane pitch (interface description):
   before (verification plan, Adaptation study). Taps and α take other
   paths during acquisition than before.
 
-Main is being laid out again with these changes (adaptation and clock slew
-runs), with the same outline and pins; its top's run had not finished when
-this was written. No release and no hand-off views have been built from
-main, so the figures above stay 1.1's.
+Main was laid out again with these changes, the same outline and pins
+(adaptation and clock slew runs), but that layout is not signed off: its
+top fails sign-off's slew check on one net, and the project's latency
+report misses 60 ps of clock slew at TT on one pin (80.6 ps). Main's slicer
+has been rewritten since in an equivalent form that has not been laid out.
+No release and no hand-off views have been built from main, so the figures
+above stay 1.1's.
 
 Open items for integration
 --------------------------

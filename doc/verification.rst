@@ -364,7 +364,9 @@ ten runs and to ``cov_tile_after`` and ``cov_lane_after`` for eleven. The
 
 On main's RTL (``signoff run CONFIG --only lock,design,bench,coverage,mutants
 -j 4`` at commit f82f629) the tile reads 118 of 118 lines and 34 of 34
-branches, the top 317 of 317 lines and 111 of 112 branches.
+branches, the top 317 of 317 lines and 111 of 112 branches; with the
+slicer form of design review DR55 the tile reads the same and catches 30
+of 30 mutants.
 
 The one branch not reached is the saturation of the 32-bit error counter in
 ``mlse_lms`` (``rtl/mlse_lms.sv:295``, the ``'1`` arm). It needs 2^32

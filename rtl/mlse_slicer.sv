@@ -114,7 +114,7 @@ module mlse_slicer
   for (genvar m = 0; m < TILE_POSITIONS; m++) begin : g_c_position
     logic [3:0][MAGNITUDE_BITS-1:0] magnitude;
     logic [3:0]                     nonzero;
-    logic [3:0]                     outer;
+    logic [3:0]                     clamped_above;
     logic [1:0]                     best;
 
     for (genvar p = 0; p < 4; p++) begin : g_candidate
@@ -122,20 +122,14 @@ module mlse_slicer
       assign nonzero[p] = |s1[m][p].magnitude;
     end
 
-    logic [3:0]                     clamped_above;
-
     // Slicer pairs (0, 0) and (3, 3): the outermost targets, whose error alone feeds the main tap's
-    // statistic. Formed beside the minimum, so that only a select remains after it. Where all four
-    // candidates are clamped above, their magnitudes tie here, while the least error is t(3, 3)'s for
-    // every a above 0 and t(3, 0)'s at a = 0; below, the least is t(0, 0)'s, which the tie picks too.
-    // Above on some candidates and below on the others cannot occur, since t(0, p+1) - t(3, p) < 33.
+    // statistic. Where all four candidates are clamped above, their magnitudes tie here, while the
+    // least error is t(3, 3)'s for every a above 0 and t(3, 0)'s at a = 0; below, the least is
+    // t(0, 0)'s, which the tie picks too. Above on some candidates and below on the others cannot
+    // occur, since t(0, p+1) - t(3, p) < 33.
     for (genvar p = 0; p < 4; p++) begin : g_clamped
       assign clamped_above[p] = &s1[m][p].magnitude && !s1[m][p].negative;
     end
-    assign outer[0] = nonzero[0] && (s1[m][0].symbol == 2'd0);
-    assign outer[1] = 1'b0;
-    assign outer[2] = 1'b0;
-    assign outer[3] = nonzero[3] && (s1[m][3].symbol == 2'd3);
 
     mlse_min4 #(
       .WIDTH   (MAGNITUDE_BITS),
@@ -148,7 +142,9 @@ module mlse_slicer
 
     assign symbol_next[m] = s1[m][best].symbol;
     assign error_nonzero[m] = nonzero[best];
-    assign outer_nonzero[m] = outer[best] || (&clamped_above && s1_spread);
+    assign outer_nonzero[m] = (error_nonzero[m] && (best == 2'd0) && (symbol_next[m] == 2'd0))
+                           || (error_nonzero[m] && (best == 2'd3) && (symbol_next[m] == 2'd3))
+                           || (&clamped_above && s1_spread);
     assign error_negative[m] = s1[m][best].negative;
   end
 

@@ -156,7 +156,120 @@ channels up to 1.122 µm, pins on their edges, 3,864 scan flops in one tile
 chain, 17 top chains), and the fault fails on its three cases. The
 utilization is a miss: the outline is frozen, and the tile's synthesis gave
 987 cells more than the design-fault run's for a change of one flop and a
-few dozen gates. A trial synthesis of another form of the same function
-(the outer flags formed in S1 and kept in the S1 registers), not laid out,
-gave 33,903 cells. The four-state reset simulation (17 checks) and the
+few dozen gates. Trial syntheses of other forms of the same function, not
+laid out, gave 33,903 cells (the outer flags formed in S1 and kept in its
+registers), 33,182 (the gating formed after the select, with an unused
+signal left in) and 33,794 (the same without it, 59.8 % at the floorplan,
+now main's slicer; bench 16 of 16). The count moves by hundreds of cells
+with edits that leave the function as it is, so the margin to 60 % is the
+synthesis's, not the form's. The four-state reset simulation (17 checks) and the
 power-up simulation (3 starts, 7 checks each) pass, and their faults fail.
+
+Top
+---
+
+``make -j2 lane`` went on from the tile's views at 14 threads a stage
+(commit 4b10ca6 for the stages up to drv, 008a5f3 from eco on; the tile's
+SLVT move left its views byte for byte the same).
+
+===========  ==================  =============================================
+stage        duration            note
+===========  ==================  =============================================
+floorplan    7 s
+pdn          99 s
+place        66 s
+cts          95 s                4,322 hold buffers; the west strip's leaf 7
+                                 split along y, its far group's BUFx8 halfway
+                                 from the parent
+grt          698 s               overflow removed by extra iterations; setup
+                                 -2.2 ps, hold +20.0 ps
+route        2,955 s             0 violations
+drv          1,718 s             one driver upsized, no relay; changed-net
+                                 route 1,659 s, 0 violations
+eco          54 s                62 cells to SLVT, setup -31.6 to +4.1 ps on
+                                 the routed extraction
+===========  ==================  =============================================
+
+The drv stage's report lists five clock nets with a load over 50 ps at SS,
+left to the clock stage; the slowest is the input of the first delay
+buffer ahead of the LMS ``r2`` clock gate (86.7 ps), which stands 54 µm
+west of the BUFx12 that drives it and three loads east of it.
+
+The project's latency report at TT, run on the route stage's layout (its
+netlist written from ``6_route.odb`` and the drv stage's extraction of it,
+with the tile's final views) before the drv and hold stages:
+
+.. code-block:: text
+
+   summary  TT      both        clock_slew                      yes        80.5   60     MISS    clkdelay_1_1_u_lms_u_r2_gate_u_icg2352/A
+   summary  TT      both        clock_pins_over_slew_limit      yes        1      -      -       -
+
+No tile clock pin and no pin of the west strip is over 60 ps any more
+(design-fault run: 113 pins). The one pin left is that delay buffer's
+input, a cause of its own: the branch balance puts a gate's delay buffers
+at the gate, whatever the distance from their driver.
+
+hold and finish
+~~~~~~~~~~~~~~~
+
+===========  ==================  =============================================
+stage        duration            note
+===========  ==================  =============================================
+hold         1,726 s             2 hold buffers (hold +10.3 ps against the
+                                 15 ps margin); changed-net route 1,672 s,
+                                 0 violations
+finish, gds  176 s               setup +6.4 ps, hold +14.8 ps on the finish
+                                 extraction
+===========  ==================  =============================================
+
+Own checks on the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j 3 report-latency`` on the final databases of both levels:
+
+.. code-block:: text
+
+   summary  SS      lane_clk    insertion                       yes        531.8  590    met     u_input.gen_tile_valid[8].valid_copy_reg/CLK
+   summary  SS      lane_clk    skew                            yes        64.8   100    met     -
+   summary  SS      lane_clk    top_port_register_offset        no         39.1   50     met     u_input.gen_tile_valid[8].valid_copy_reg/CLK
+   summary  TT      both        clock_slew                      yes        80.6   60     MISS    clkdelay_1_1_u_lms_u_r2_gate_u_icg2352/A
+   summary  TT      both        clock_pins_over_slew_limit      yes        1      -      -       -
+   summary  FF      lane_clk    top_port_register_offset        no         22.5   50     met     u_input.gen_tile_valid[0].valid_copy_reg/CLK
+
+SS and FF pass, TT misses on that one pin (80.6 ps; 86.7 ps at SS and
+77.8 ps at FF, where the report judges no slew). The port registers lie
+within 39.1, 26.2 and 22.5 ps of their mean at SS, TT and FF. The scan
+flush, the flat timing sessions and the layout figures were not run on
+this layout.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 --record signoff/mlse_lane.toml --out
+build/signoff/mlse_lane``. Its ``electrical`` check fails:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 72 s
+           fail slew/func/SS: 4 pins over; worst u_fabric.phase_error_reg/SI 0.3822 ns (at most 0.32), _09790_/C 0.3755 ns (at most 0.32)
+
+The four pins are the loads and the output of the net that the QN of
+``u_fabric.phase_word[7]_reg`` drives. The drv stage's log names it: its
+slow loads lie within 14.5 µm of the flop, under the 20 µm from which the
+stage adds a relay, and its upsizing takes only inverters and buffers.
+
+Its ``mutants`` check reads 25 of 30 caught, open on the pending row with
+the same five survivors. The other checks that had finished when this was
+written pass; its ``drc`` check was still running.
+
+After this run
+--------------
+
+Main's slicer forms the main tap's gating after the select (design review
+DR55), which the tile's floorplan check needs; ``signoff run --only
+lock,design,bench,coverage,mutants -j 4`` on it, in a scratch checkout:
+tile bench 14 of 14, 118 of 118 lines, 34 of 34 branches, 30 of 30 mutants;
+top bench 16 of 16, coverage passes, 25 of 30 mutants with the same
+survivors. Neither level has been laid out with it. The next run of the
+whole flow takes that slicer and has to mend the clock slew at the LMS
+``r2`` gate's delay buffer (DR54) and the top's slow flop net (DR56).

@@ -532,3 +532,12 @@ overflow and DRC have no figure until the clock tree and routing run.
      - 0 (route, marker nets routed again)
      - tile 34,144 cells after synthesis
      - adaptation and clock slew runs
+   * - adaptation and clock slew change, top on the second tile (14 threads)
+     - GDS; sign-off fails ``electrical`` on one net (382.2 ps at SS); latency report misses at TT on one pin (80.6 ps)
+     - +6.4 (flow, finish)
+     - 0
+     - +14.8 ps at FF (flow, finish)
+     - 0 after extra iterations
+     - route, drv and hold stages 0
+     - top 8,609 cells after synthesis
+     - adaptation and clock slew runs

@@ -9,7 +9,7 @@ bits. Taps and α adapt by sign-sign LMS, and an AHB-Lite register file on
 tile `mlse_tile` (four symbol positions each) in two rows around a horizontal
 spine that holds the control top `mlse_lane`.
 
-<img src="runs/mlse_lane_design_faults.png" width="600" alt="Routed mlse_lane of the design-fault change, 482.3 x 261.6 µm, M2 to M7 of its GDS (design fault runs, second run)">
+<img src="runs/mlse_lane_adaptation_clock.png" width="600" alt="Routed mlse_lane of the adaptation and clock slew change, 482.3 x 261.6 µm, M2 to M7 of its GDS (adaptation and clock slew runs)">
 
 ## Status
 
@@ -37,30 +37,36 @@ Main carries changes that no release has built yet.
   at 0.85 and 0.9 of its gain and 1+0.75D from its reset settings, and the
   clock stages split every tile clock buffer that drove more than eight
   buffers and place a far west-strip group buffer halfway from its parent.
+  The tile's grt stage repairs slew again after its timing repairs, the eco
+  stage moves LVT drivers of slow loads to SLVT, the route stage's marker
+  session retries past `DRT-1231`, the top runs at 14 threads, and the
+  slicer forms the main tap's gating after the select (DR55).
 * The release 1.2 items, tried in scratch runs of 1.1's layout (release 1.2
   closure runs): SAT proofs of the top's three data-path mutant survivors,
   the moved output-register leaf driver, `scan_en` timed in the shift mode,
   and changed-net routes in the drv and hold stages.
 
 The design-fault change was laid out in one run of the whole flow on this
-machine from an empty `build/` (design fault runs, second run; the tile's
-flow on commit 80b7b38 with its eco stage on 568d22f, the top's on
-422d214): tile `SIGNOFF PASS` (27 checks), top `SIGNOFF OPEN` on its
-mutants alone (28 checks pass, levels included). Main's tile RTL and both
-levels' clock stages have changed since (design review DR53, DR54), and
-main was laid out again in one `make -j2 lane` (adaptation and clock slew
-runs). Its tile reads `SIGNOFF PASS` (27 checks: setup +5.5 ps at SS, hold
-+2.5 ps at FF, clock slew 24.4 ps at the flops) and misses the project's
-start-utilization target (60.2 %, Open items). The top's run on that tile
-had not finished when this was written, so the top's figures below are
-still the design-fault run's and the design is **not signed off**.
+machine from an empty `build/` (design fault runs, second run): tile
+`SIGNOFF PASS`, top `SIGNOFF OPEN` on its mutants alone. Main's tile RTL
+and both levels' clock stages changed after it (design review DR53, DR54),
+and both levels were laid out again in one `make -j2 lane` (adaptation and
+clock slew runs, on commit 008a5f3's RTL and flow). That tile reads
+`SIGNOFF PASS` (27 checks); the top's sign-off fails `electrical` on one
+net that the drv stage could not mend (382.2 ps at SS against 320), the
+project's latency report misses 60 ps at TT on one clock pin (80.6 ps), and
+the tile misses the start-utilization target (60.2 %). Main's slicer has
+since been written in a form that synthesizes to 33,794 cells (59.8 % at
+the floorplan) and has not been laid out. The design is therefore **not
+signed off**; Open items names what the next run has to mend.
 
 ## Targets and results
 
 Sign-off figures come from each level's whole `signoff run`, and flat figures
 from the own checks run after them on the same databases: release 1.1's in its
 release record (Release 1.1 run), the design-fault run's in the design fault
-runs record (second run). Release 1.0's figures are in its release record (Release 1.0
+runs record (second run). The adaptation and clock slew run's figures, of a
+layout that main's slicer has since left, are in its own record. Release 1.0's figures are in its release record (Release 1.0
 run). The record column names where 1.1's figure is given.
 
 | target | limit | 1.1 measured | design-fault run | record |
@@ -102,18 +108,27 @@ run). The record column names where 1.1's figure is given.
   counts at the release bars. Sign-off's own analysis did not run on the five
   survivors ("the design is too large"), which are argued unobservable, three
   of them by SAT proofs (verification plan, Mutants).
-* Clock slew at TT (own check `report-latency-TT`, `signoff/pending`): 92.2 ps
-  at the input of a group buffer of the west strip's leaf 7, and 113 clock pins
-  over 60 ps, 112 of them at the inputs of the buffers that one root buffer of
-  a trellis gate drove alone in every tile, on the design-fault run's layout
-  (design review DR54). Main's clock stages mend both causes; the project's
-  report has not yet run on main's layout.
-* Tile start utilization (own check `check-floorplan`, also in CI): 60.2 % at
-  the floorplan on main's tile against the requirements' 58 % (the check
-  allows 2 points), a miss, so CI fails on it. The outline is frozen, and the
-  synthesis of main's tile gave 34,144 cells against the design-fault run's
-  33,157, while the main tap's gating adds one flop and about 50 gates; the
-  rest is the same logic mapped otherwise (adaptation and clock slew runs).
+* Clock slew at TT (own check `report-latency-TT`, `signoff/pending`): 80.6 ps
+  at `clkdelay_1_1_u_lms_u_r2_gate_u_icg2352/A`, one clock pin over 60 ps, on
+  the adaptation and clock slew run's layout (design-fault run: 92.2 ps and
+  113 pins; release 1.1: 67.4 ps and 2 pins). The tiles' clock pins and the
+  west strip now pass. The pin is the input of the delay buffer that the
+  branch balance put at the LMS `r2` clock gate, 54 µm from the BUFx12 that
+  drives it; the balance places a gate's delay buffers at the gate whatever
+  that distance (design review DR54, adaptation and clock slew runs).
+* Slew at the top (sign-off `electrical`): 382.2 ps at
+  `u_fabric.phase_error_reg/SI` at SS on that layout, four pins over 320 ps,
+  all on the net that the QN of `u_fabric.phase_word[7]_reg` drives. The drv
+  stage left it: its loads lie within 14.5 µm of the flop, nearer than a
+  relay's 20 µm, and its rule upsizes only inverters and buffers
+  (adaptation and clock slew runs).
+* Tile start utilization (own check `check-floorplan`): 60.2 % at the
+  floorplan on that layout's tile against the requirements' 58 % (the check
+  allows 2 points), a miss. The outline is frozen, and that tile's synthesis
+  gave 34,144 cells against the design-fault run's 33,157 for one flop and a
+  few dozen gates more. Main's slicer forms the main tap's gating after the
+  select instead, the same function, and synthesizes to 33,794 cells, 59.8 %
+  at the floorplan; it has not been laid out.
 * The spine centre is the top's most congested region, so any change to the
   top's placement or repairs can send a clock leaf net over the tiles and
   reopen the clock check (design review DR43).
