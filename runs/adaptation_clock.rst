@@ -259,8 +259,16 @@ slow loads lie within 14.5 µm of the flop, under the 20 µm from which the
 stage adds a relay, and its upsizing takes only inverters and buffers.
 
 Its ``mutants`` check reads 25 of 30 caught, open on the pending row with
-the same five survivors. The other checks that had finished when this was
-written pass; its ``drc`` check was still running.
+the same five survivors, and ``levels`` fails because the tile's slicer was
+changed in the checkout (design review DR55) after the tile's sign-off:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mlse_tile: build/signoff/mlse_tile/report.json says PASS, but changed since: rtl/mlse_slicer.sv
+   SIGNOFF FAIL mlse_lane (not signed off): 26 passed; failed: electrical, levels; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other 26 checks pass, DRC and LVS among them.
 
 After this run
 --------------

@@ -1,19 +1,19 @@
 name,figure,value
 mlse_lane,bench_cycles,2101
 mlse_lane,bench_symbols_per_cycle,64
-mlse_lane,cell_area_um2,2573.82
+mlse_lane,cell_area_um2,2571.05
 mlse_lane,core_area_um2,125917
 mlse_lane,die_area_um2,126177
 mlse_lane,excepted_endpoints,1275
 mlse_lane,exceptions,10
-mlse_lane,hold_slack_ns,0.015421
+mlse_lane,hold_slack_ns,0.017544
 mlse_lane,max_delays_ns,1
 mlse_lane,period_ns,1
-mlse_lane,power_mw,404.67
-mlse_lane,setup_slack_ns,0.005318
+mlse_lane,power_mw,408.273
+mlse_lane,setup_slack_ns,0.006352
 mlse_lane,synth_cells,8609
 mlse_lane,timed_endpoints,15801
-mlse_lane,wire_length_um,461848
+mlse_lane,wire_length_um,464945
 mlse_tile,bench_cycles,2101
 mlse_tile,bench_symbols_per_cycle,64
 mlse_tile,cell_area_um2,4462.11

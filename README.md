@@ -52,12 +52,14 @@ machine from an empty `build/` (design fault runs, second run): tile
 and both levels' clock stages changed after it (design review DR53, DR54),
 and both levels were laid out again in one `make -j2 lane` (adaptation and
 clock slew runs, on commit 008a5f3's RTL and flow). That tile reads
-`SIGNOFF PASS` (27 checks); the top's sign-off fails `electrical` on one
-net that the drv stage could not mend (382.2 ps at SS against 320), the
-project's latency report misses 60 ps at TT on one clock pin (80.6 ps), and
-the tile misses the start-utilization target (60.2 %). Main's slicer has
-since been written in a form that synthesizes to 33,794 cells (59.8 % at
-the floorplan) and has not been laid out. The design is therefore **not
+`SIGNOFF PASS` (27 checks); the top reads `SIGNOFF FAIL` (26 checks pass)
+on `electrical`, one net that the drv stage could not mend (382.2 ps at SS
+against 320), and on `levels`, since the slicer below changed after the
+tile's sign-off; the project's latency report misses 60 ps at TT on one
+clock pin (80.6 ps), and the tile misses the start-utilization target
+(60.2 %). Main's slicer has since been written in a form that synthesizes
+to 33,794 cells (59.8 % at the floorplan) and has not been laid out. The
+design is therefore **not
 signed off**; Open items names what the next run has to mend.
 
 ## Targets and results
