@@ -669,6 +669,42 @@ foreach pin $copies {
 }
 puts "valid copies clocked later: $late_copies"
 
+# FAR DELAY BUFFERS
+# The balances put a branch's delay buffers at its clock gate or flop,
+# whatever the distance from the buffer that drives the branch. On the
+# adaptation and clock slew run's routed layout the first delay buffer of the
+# LMS r2 clock gate stood 55.7 um from its BUFx12, whose three other loads lay
+# on the far side, and its input read 80.6 ps of clock slew at TT. A delay
+# buffer further than clock_leaf_span from its driver moves halfway towards
+# it, so that the two wires share the slew. The tile's delay buffers stood
+# within 33 um of their drivers in that run, against the top's 56 um.
+proc pull_far_delay_buffers {span} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clk(delay|late)_} [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set from [list [pin_x $driver] [ord::dbu_to_microns [[[$driver getInst] getBBox] yMin]]]
+    set at [list [centre_x [$inst getBBox]] [ord::dbu_to_microns [[$inst getBBox] yMin]]]
+    if {[distance $from $at] <= $span} {
+      continue
+    }
+    lassign [point_along $from $at 0.5] x y
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    puts [format "delay buffer %s: %.1f um from %s, moved to (%.1f, %.1f)" [$inst getName] \
+      [distance $from $at] [[$driver getInst] getName] $x $y]
+    incr count
+  }
+  puts "delay buffers moved towards their drivers: $count"
+}
+pull_far_delay_buffers $clock_leaf_span
+
 # TRUNK RULE
 # The trunk and the branches to the tiles and the top's quarters are the
 # longest clock wires, and keep twice the spacing from their neighbours. A

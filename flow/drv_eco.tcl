@@ -10,12 +10,15 @@ source flow/corners.tcl
 # now repairs slew after them too, and this stage mends what the routed
 # layout still shows: each such net gets one relay halfway from its driver to
 # its farthest slow load, which drives every load nearer to it than to the
-# driver, and a weak driver of such a net is upsized. Only the relays and the
-# changed cells are placed, and only their nets lose their wires and are
-# routed again (ROUTES). With nothing to mend, the routed layout is kept.
+# driver, and a weak driver of such a net is upsized. A slow net whose loads
+# all lie within drv_min_distance of a driver that is no inverter or buffer
+# gets a buffer beside the driver instead. Only the relays and the changed
+# cells are placed, and only their nets lose their wires and are routed again
+# (ROUTES). With nothing to mend, the routed layout is kept.
 set drv_slew_target 280.0        ;# ps at SS: 12.5 % under the limit, for the new routes
 set drv_buffer BUFx12f_ASAP7_75t_L
 set drv_min_distance 20.0        ;# um: a nearer load is the driver's to mend, not a relay's
+set drv_near_buffer BUFx4_ASAP7_75t_L ;# beside a slow net's driver that is no inverter or buffer
 set drv_clock_slew_target 50.0   ;# ps at SS on clock nets, listed against the project's 60 ps at TT
 set drv_valid_copy_slack 15.0    ;# ps of setup at SS on the routed layout that a valid copy keeps
 set drv_valid_copy_buffers 3     ;# delay buffers at most that this stage adds ahead of one copy
@@ -183,7 +186,7 @@ proc halfway_points {from to} {
 }
 
 proc add_relay {name entry cell} {
-  global drv_min_distance cut_nets
+  global drv_min_distance drv_near_buffer cut_nets changed
   set net [dict get $entry net]
   set driver ""
   set loads {}
@@ -195,7 +198,9 @@ proc add_relay {name entry cell} {
       lappend loads $pin
     }
   }
+  set from_port 0
   if {$driver eq ""} {
+    set from_port 1
     set driver [get_ports -of_objects $net]
     if {[llength $driver] != 1} {
       error "net $name has no driver"
@@ -212,8 +217,22 @@ proc add_relay {name entry cell} {
     }
   }
   if {$far_distance < $drv_min_distance} {
-    puts [format "net %s: slowest loads within %.1f um of %s, no relay" $name $far_distance [get_full_name $driver]]
-    return 0
+    # Near loads are the driver's to mend. An inverter or buffer was upsized
+    # above; any other driver, such as a flop's output, gets a buffer beside
+    # it that drives every load. On the adaptation and clock slew run's routed
+    # layout the QN of an SDFHx1 in the fabric drove three loads within
+    # 15.3 um over a route up to M7, and the farthest read 382.2 ps at SS.
+    if {$from_port || [sta::sta_to_db_inst [get_cells -of_objects $driver]] in $changed} {
+      puts [format "net %s: slowest loads within %.1f um of %s, its driver upsized or a port, no buffer" \
+              $name $far_distance [get_full_name $driver]]
+      return 0
+    }
+    set buffer [insert_buffer -buffer_cell $drv_near_buffer -net $net -load_pins $loads -location $from \
+      -buffer_name drv_near_ -net_name drv_near_net_]
+    puts [format "net %s: slowest loads within %.1f um of %s, buffer %s %s beside it drives all %d loads" \
+            $name $far_distance [get_full_name $driver] [get_full_name $buffer] $drv_near_buffer [llength $loads]]
+    dict set cut_nets $name 1
+    return 1
   }
   set to [location [sta::sta_to_db_pin [get_pins $far]]]
   set at ""
