@@ -886,7 +886,10 @@ runs), which showed the last three rows.
        parent whose net it hangs on, and a far one gets a BUFx8 halfway
        there. Tile: no clock buffer drives more than eight buffers; wider
        ones have their loads split in two halves behind a BUFx12 each,
-       before the branch balance.
+       before the branch balance. Top, after that run showed the LMS ``r2``
+       gate's delay buffer: a delay buffer further than the leaf span
+       (40 µm) from its driver moves halfway towards it (nine on the
+       top's placement, 42 to 56 µm; the tile's stand within 28 µm).
      - ``make report-latency`` on the adaptation and clock slew run's
        layout (run record). Outcome: no tile clock pin and no west-strip
        pin over 60 ps; open: 80.6 ps at TT at the input of the delay buffer
@@ -909,5 +912,10 @@ runs), which showed the last three rows.
        relays only for loads 20 µm or more from the driver and upsizes only
        inverters and buffers.
      - moderate
-     - None yet.
-     - Open.
+     - The drv stage puts a BUFx4 beside the driver of a slow net whose
+       slow loads all lie within 20 µm of it, where the driver is no
+       inverter or buffer that the stage upsizes, and the buffer drives
+       every load.
+     - Third run of the change (run record, Third run): the drv stage added
+       three relays or buffers; sign-off of that top has not run, and its
+       tile is not clean (run record). Open.

@@ -281,3 +281,39 @@ top bench 16 of 16, coverage passes, 25 of 30 mutants with the same
 survivors. Neither level has been laid out with it. The next run of the
 whole flow takes that slicer and has to mend the clock slew at the LMS
 ``r2`` gate's delay buffer (DR54) and the top's slow flop net (DR56).
+
+Third run
+---------
+
+``make tile`` and then ``make lane`` from an empty ``build/`` on commit
+703a202 (main's slicer of DR55; the top's far delay buffers moved halfway
+towards their drivers, DR54; the drv stage's buffer beside a slow net's
+driver that is no inverter or buffer, DR56). Tile 8 threads, top 14.
+
+===========  ==================  =============================================
+stage        duration            note
+===========  ==================  =============================================
+tile synth   66 s                33,794 cells; 60 % at the floorplan
+tile place,  76 s, 102 s, 205 s  grt: setup +5.8 ps, hold +6.0 ps
+cts, grt
+tile route   7,993 s             first route 26 markers; the marker session's
+                                 second attempt (after ``DRT-1231``) ended
+                                 with 3 M3 markers, signal wires against the
+                                 via landings of a power strap at rails
+                                 (x 48.9 to 50.0 µm, y 68.3 to 71.0 µm)
+tile eco     failed after 10 s   ``flow/marker_moves.tcl`` moves a cell only
+                                 where a marker has two cells at it; these
+                                 had four to six
+===========  ==================  =============================================
+
+A trial edit of ``flow/marker_moves.tcl``, not committed, took up the wires
+of every signal net within 1.0 µm of each such marker on its layer or the
+next (263 nets) and routed them again: 3,366 s, and the route ended with 91
+violations, so the tile of this run is not clean and the trial was dropped.
+``make lane`` then ran on that tile's views (floorplan 7 s, pdn 107 s, place
+33 s, cts 102 s with nine delay buffers moved towards their drivers, grt
+925 s, route 3,000 s, drv 1,963 s with three relays or buffers, eco 39 s,
+hold 1,631 s, finish 168 s: setup +6.5 ps, hold +13.8 ps on the finish
+extraction). Neither level was signed off, and the own checks other than the
+four-state reset simulation (17 of 17) and the power-up simulation (3 starts,
+7 of 7 each; both faults fail as they must) were not run on this layout.

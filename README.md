@@ -58,9 +58,12 @@ against 320), and on `levels`, since the slicer below changed after the
 tile's sign-off; the project's latency report misses 60 ps at TT on one
 clock pin (80.6 ps), and the tile misses the start-utilization target
 (60.2 %). Main's slicer has since been written in a form that synthesizes
-to 33,794 cells (59.8 % at the floorplan) and has not been laid out. The
-design is therefore **not
-signed off**; Open items names what the next run has to mend.
+to 33,794 cells (59.8 % at the floorplan) and has not been laid out. A third run from an empty `build/` with
+that slicer and the clock and drv stage changes of DR54 and DR56 stopped at
+the tile's eco stage on three M3 router markers that no move of one cell
+mends (adaptation and clock slew runs, Third run); neither level of it is
+signed off. The design is therefore **not signed off**; Open items names what
+the next run has to mend.
 
 ## Targets and results
 
@@ -131,6 +134,11 @@ run). The record column names where 1.1's figure is given.
   few dozen gates more. Main's slicer forms the main tap's gating after the
   select instead, the same function, and synthesizes to 33,794 cells, 59.8 %
   at the floorplan; it has not been laid out.
+* Tile routing on the third run: the route stage's second route left three
+  M3 markers between signal wires and a power strap's via landings, each
+  with four to six cells at it, which the eco stage's marker moves do not
+  handle, so the tile of that run is not clean (adaptation and clock slew
+  runs, Third run).
 * The spine centre is the top's most congested region, so any change to the
   top's placement or repairs can send a clock leaf net over the tiles and
   reopen the clock check (design review DR43).
