@@ -126,7 +126,7 @@ lane-eco: lane-reroute
 
 tile-eco lane-eco: %-eco: %-route
 	@$(STAGE) $(LEVEL_$*) eco build/$(LEVEL_$*)/6_eco.odb \
-	  flow/eco.tcl flow/vt_swap.tcl flow/marker_moves.tcl flow/eco_route.tcl flow/corners.tcl \
+	  flow/eco.tcl flow/vt_swap.tcl flow/marker_repair.tcl flow/eco_route.tcl flow/corners.tcl \
 	  $(STAGE_CONFIG_$*) $(SDC_$*) $(ECO_INPUT_$*) $(VIEWS_$*) -- \
 	  $(OPENROAD_$*) flow/eco.tcl
 

@@ -7,19 +7,20 @@ source flow/corners.tcl
 set source [expr {$design eq "mlse_lane" ? "6_reroute" : "6_route"}]
 set drc_report [expr {$design eq "mlse_lane" ? "reroute_drc" : "route_drc"}]
 
-# MARKERS BETWEEN ABUTTING CELLS
-# A tile marker that the route stage's second route could not clear moves
-# one of its two cells by a site, in a session of its own
-# (flow/marker_moves.tcl).
+# MARKERS LEFT BY THE ROUTE STAGE
+# A tile marker that the route stage's second route could not clear is
+# repaired in a session of its own (flow/marker_repair.tcl): one of two
+# abutting cells moves by a site, or the supply via stack that a signal wire
+# meets goes.
 if {$design eq "mlse_tile"} {
   set file [open build/$design/logs/route_drc.rpt]
   set markers [regexp -all -line {^violation type:} [read $file]]
   close $file
   if {$markers > 0} {
     file delete -force build/$design/6_route_moved.odb
-    exec openroad -exit -no_init -threads [ord::thread_count] flow/marker_moves.tcl >@ stdout 2>@ stderr
+    exec openroad -exit -no_init -threads [ord::thread_count] flow/marker_repair.tcl >@ stdout 2>@ stderr
     if {![file exists build/$design/6_route_moved.odb]} {
-      error "the marker moves wrote no database"
+      error "the marker repair wrote no database"
     }
     set source 6_route_moved
     set drc_report marker_route_drc
