@@ -844,7 +844,7 @@ Findings on the design-fault layout
 Two faults remained after the design-fault runs, each with a failing input.
 The RTL, specification, model and flow were changed together and the design
 was laid out again in one run of the whole flow (adaptation and clock slew
-runs), which showed the last three rows.
+runs), which showed the last four rows.
 
 .. list-table::
    :header-rows: 1
@@ -891,10 +891,12 @@ runs), which showed the last three rows.
        (40 µm) from its driver moves halfway towards it (nine on the
        top's placement, 42 to 56 µm; the tile's stand within 28 µm).
      - ``make report-latency`` on the adaptation and clock slew run's
-       layout (run record). Outcome: no tile clock pin and no west-strip
-       pin over 60 ps; open: 80.6 ps at TT at the input of the delay buffer
-       that the branch balance put at the LMS ``r2`` clock gate, 54 µm from
-       its driver, one pin over (release 1.1: 67.4 ps, 2 pins).
+       layout: no tile clock pin and no west-strip pin over 60 ps, but
+       80.6 ps at TT at the input of the delay buffer that the branch
+       balance put at the LMS ``r2`` clock gate, 54 µm from its driver. On
+       the fourth run's layout, with the delay buffers moved: 57.6 ps at
+       TT, 0 of 98,559 clock pins over 60 ps (run record, Fourth run).
+       Outcome: passed.
    * - DR55
      - The tile's synthesis after DR53 gave 34,144 cells against 33,157, so
        with the frozen outline the tile started at 60.2 % utilization
@@ -917,5 +919,23 @@ runs), which showed the last three rows.
        inverter or buffer that the stage upsizes, and the buffer drives
        every load.
      - Third run of the change (run record, Third run): the drv stage added
-       three relays or buffers; sign-off of that top has not run, and its
-       tile is not clean (run record). Open.
+       three relays or buffers; that top was not signed off. Fourth run
+       (run record, Fourth run): no pin of the top reads over 320 ps, the
+       drv stage added one relay elsewhere and no buffer beside a driver, and
+       sign-off ``electrical`` passes at the top. The buffer beside a driver
+       has not been exercised on a layout. Outcome: passed.
+   * - DR57
+     - The third run's tile route kept three M3 markers (a short, two
+       spacings) between signal wires and the M3 landings of M2-to-M5 via
+       stacks where an M5 strap crosses an M2 rail, in the tile's densest
+       region. The router's second route and a move of the nearest cell of
+       each signal net, with a new route of its nets, left them or two of
+       them on the same stacks.
+     - moderate
+     - The tile's eco stage removes the one via stack that such a marker
+       meets, where its rail keeps two other stacks at least (each kept
+       47), and routes nothing again; the router's own check runs before
+       and after the removals and its new markers count as left.
+     - Fourth run of the change (run record, Fourth run): 0 markers left,
+       none new in the router's check; tile sign-off ``drc``, ``routing``,
+       ``lvs``, ``grid`` and ``ir`` pass (0.10 % drop). Outcome: passed.

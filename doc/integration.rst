@@ -488,11 +488,17 @@ the same ports, outline and lane pitch (interface description):
   paths during acquisition than before.
 
 Main was laid out again with these changes, the same outline and pins
-(adaptation and clock slew runs), but that layout is not signed off: its
-top fails sign-off's slew check on one net, and the project's latency
-report misses 60 ps of clock slew at TT on one pin (80.6 ps). Main's slicer
-has been rewritten since in an equivalent form that has not been laid out.
-No release and no hand-off views have been built from main, so the figures
+(adaptation and clock slew runs, Fourth run; commit 583c85b). On that
+layout the tile reads ``SIGNOFF PASS`` and the top ``SIGNOFF OPEN`` on its
+mutants alone, as 1.1 does. Its clock latency report reads, at SS, TT and
+FF: ``lane_clk`` insertion 540.3, 434.5 and 377.3 ps, skew over both
+levels 75.9, 63.1 and 55.6 ps, top port registers within 34.6, 26.3 and
+22.3 ps of their mean, tile port registers within 10.0, 7.3 and 5.8 ps,
+and worst clock slew 60.4, 57.6 and 57.8 ps at ``u_lms.r2_tap[55]_reg/CLK``
+(4, 0 and 0 clock pins over 60 ps; the limit stands at TT). The transition
+at the tile clock pins stays 9.0, 4.0 and 1.1 ps under the tile's driver
+model. No
+release and no hand-off views have been built from main, so the tables
 above stay 1.1's.
 
 Open items for integration

@@ -317,3 +317,134 @@ hold 1,631 s, finish 168 s: setup +6.5 ps, hold +13.8 ps on the finish
 extraction). Neither level was signed off, and the own checks other than the
 four-state reset simulation (17 of 17) and the power-up simulation (3 starts,
 7 of 7 each; both faults fail as they must) were not run on this layout.
+
+Fourth run
+----------
+
+The third run's ``build/`` again, on commit 583c85b, so that only the
+stages whose inputs changed ran: the tile from its eco stage, the top from
+its floorplan. Tile 8 threads, top 14.
+
+A first edit of the eco stage's marker session (not committed) moved, for
+each of the three M3 markers, the cell of the marker's signal net whose pin
+lay nearest the marker by one site away from it, pushing up to six abutting
+cells, since no row near the markers had a free site: seven cells moved, 19
+nets routed again (3,219 s for the stage; the router's check found 531
+markers on the whole database before, and its first iterations went from
+177 to 31 to 2). Two markers stayed on the same rails' stacks: M3 spacing
+between VDD and ``u_trellis.g_step[1].u_acs_stage.samples_in[92]`` at
+(49.158, 69.643) and between VSS and ``_26593_`` at (50.073, 70.993), the
+other side of the same VSS stack. The markers are where a signal wire runs
+on the M3 track beside the landing of an M2-to-M5 via stack, whose M3 pad
+(90 by 34 nm) sits within the strap's width but off the M3 track grid, in
+the tile's densest region; moving cells only shifts the wire to the stack's
+other side.
+
+Commit 583c85b removes the one via stack (V2 cuts, M3 pad, V3 and V4 cuts)
+that each such marker meets, where its rail keeps two other stacks at least
+(each kept 47), and routes nothing again. The router's own check then runs
+in a session of its own on the database before and after the removals: 531
+markers before (348 end-of-line keep-out, 81 metal spacing, 50 corner
+spacing, 35 end-of-line spacing, 16 minimum width, the route stage's short;
+the same check on wires that the route stage reported clean), 528 after,
+none new, and none of the route stage's three. A copy of the session with
+the stacks' removal left out, run once in a scratch folder on the same
+routed tile, read 531 markers before and after and reported the route
+stage's three markers as left, which the eco stage counts as router
+violations. The router's check took about 28 GB a session: two earlier tries
+of that copy beside the top's route stage were stopped by the kernel's
+out-of-memory killer.
+
+===========  ==================  =============================================
+stage        duration            note
+===========  ==================  =============================================
+tile eco     279 s               3 via stacks removed; 0 router markers left;
+                                 16 cells to SLVT
+tile finish  80 s, 6 s (GDS)
+tile views   22, 18, 18 s        SS, TT, FF
+===========  ==================  =============================================
+
+Tile sign-off (``signoff run -j 4 --record signoff/mlse_tile.toml``,
+2,149 s, beside the top's first stages): ``SIGNOFF PASS``, 27 checks, with
+``drc``, ``routing``, ``lvs``, ``grid`` and ``ir`` among them. Setup
++6.7 ps, hold +3.8 ps, 24.3 mW, IR drop 0.10 % on VDD and 0.08 % on VSS,
+33,794 cells after synthesis. ``make check-floorplan`` on the tile's and
+the top's placements of this run: every item passes, the tile at 59.8 % at
+the floorplan (58 ± 2) and 60.5 % placed; ``make check-floorplan-fault``
+fails on each of its three faults as it must.
+
+Top of the fourth run (``make lane-finish`` on the tile views above; the
+top's synthesis and power grid skipped, their inputs unchanged):
+
+===========  ==================  =============================================
+stage        duration            note
+===========  ==================  =============================================
+floorplan,   6 s, 22 s
+place
+cts          114 s               nine delay buffers further than 40 µm from
+                                 their drivers (42.0 to 50.0 µm) moved
+                                 halfway towards them
+grt          707 s               setup -21.9 ps, hold +18.8 ps on the
+                                 flow's two-corner estimate
+route        3,104 s             0 violations
+drv          2,473 s             one relay (BUFx12f, net ``_00907_``, loads
+                                 27.5 µm from ``tile_window[53]_reg``), no
+                                 driver upsized and no buffer beside a
+                                 driver; attempt 1 of its changed-net route
+                                 stopped on ``DRT-1231`` after 713 s, the
+                                 second ended with 0 violations
+reroute      1 s                 nothing to route
+eco          40 s
+hold         1,563 s             one hold buffer; its route 0 violations
+finish       137 s, 11 s (GDS)   setup +5.5 ps, hold +16.3 ps on the finish
+                                 extraction (functional mode)
+===========  ==================  =============================================
+
+Clock latency report (``make report-latency``, this layout):
+
+========  ===========  ========  ==========  ==============  ============
+corner    clock slew   pins      lane clock  top port regs   tile port
+          (limit 60    over 60   insertion,  from mean       regs from
+          ps at TT)    ps        skew        (limit 50 ps)   mean
+========  ===========  ========  ==========  ==============  ============
+TT        57.6 ps      0         434.5, 63.1 26.3 ps         7.3 ps
+SS        60.4 ps      4         540.3, 75.9 34.6 ps         10.0 ps
+FF        57.8 ps      0         377.3, 55.6 22.3 ps         5.8 ps
+========  ===========  ========  ==========  ==============  ============
+
+The worst clock pin at TT and SS is ``u_lms.r2_tap[55]_reg/CLK``. The
+architecture sets clock slew at the typical corner; the report lists SS and
+FF and judges TT, so the four SS pins over 60 ps are no miss of a target,
+and they are listed here. The tile clock pins' transition stays under the
+tile's driver model at every corner (9.0 ps under at SS, 4.0 at TT,
+1.1 at FF).
+
+``make scan-flush``: the tile's chain of 3,864 flops and the top's 17 chains
+(3,957 flops through each tile, 270 on ``fabric_clk``) pass on the final
+netlists; ``make scan-flush-fault`` fails on the broken chain 5 alone, as it
+must.
+
+Top sign-off (``signoff run -j 8 --record signoff/mlse_lane.toml``, 2,868
+s, run alone apart from the latency report's sessions and the scan flush):
+``SIGNOFF OPEN`` on ``mutants`` alone (25 of 30, the open row of
+``signoff/pending``), 28 checks pass, ``electrical``, ``clocks``,
+``levels``, ``drc``, ``lvs``, ``routing`` and ``ir`` among them. Setup
++5.5 ps at SS, shift +818.5 ps, hold +16.4 ps in both modes; worst slew
+261.9 ps at SS (``gen_tile[0].u_tile/ovl_left[23]``); clock slew at the
+top's flops 57.6 ps at TT; lane port registers within 32.5 ps of their mean
+at SS, 24.9 at TT, 22.3 at FF; IR drop 0.87 % on VDD and 1.38 % on VSS from
+the bump model; 408.2 mW.
+
+Own checks on the same databases: ``make report-timing`` (flat: setup +5.5
+ps at SS, shift +818.5 ps, hold +3.8 ps at FF in both modes, tile to top
++14.4 ps; 63,582 scan inputs and 64,199 SE pins timed; no pin over its
+slew limit), ``make report-layout`` (SLVT 22.5 % in the tile, 6.6 % in the
+top; channels 1.074 to 1.122 µm), ``make report-latency`` (table above),
+``make scan-flush`` and ``make check-floorplan`` (above) pass. The faults
+of ``reports-fault`` and ``handoff-fault`` ran after sign-off (see the end
+of this record). The four-state reset and power-up simulations ran on the
+RTL in the third run and were not run again (their inputs did not change).
+Short excerpts of both sign-off runs, the latency summary at TT and the
+eco stage's marker repair are in ``runs/adaptation_clock_fourth_run.txt``;
+the pictures are ``runs/mlse_tile_adaptation_clock.png`` and
+``runs/mlse_lane_adaptation_clock.png`` (M2 to M7 of each GDS).

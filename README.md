@@ -9,7 +9,7 @@ bits. Taps and α adapt by sign-sign LMS, and an AHB-Lite register file on
 tile `mlse_tile` (four symbol positions each) in two rows around a horizontal
 spine that holds the control top `mlse_lane`.
 
-<img src="runs/mlse_lane_adaptation_clock.png" width="600" alt="Routed mlse_lane of the adaptation and clock slew change, 482.3 x 261.6 µm, M2 to M7 of its GDS (adaptation and clock slew runs)">
+<img src="runs/mlse_lane_adaptation_clock.png" width="600" alt="Routed mlse_lane of the adaptation and clock slew change, 482.3 x 261.6 µm, M2 to M7 of its GDS (adaptation and clock slew runs, Fourth run)">
 
 ## Status
 
@@ -36,11 +36,15 @@ Main carries changes that no release has built yet.
   outermost slicer pairs alone, so the lane acquires the long-reach channel
   at 0.85 and 0.9 of its gain and 1+0.75D from its reset settings, and the
   clock stages split every tile clock buffer that drove more than eight
-  buffers and place a far west-strip group buffer halfway from its parent.
-  The tile's grt stage repairs slew again after its timing repairs, the eco
-  stage moves LVT drivers of slow loads to SLVT, the route stage's marker
-  session retries past `DRT-1231`, the top runs at 14 threads, and the
-  slicer forms the main tap's gating after the select (DR55).
+  buffers, place a far west-strip group buffer halfway from its parent and
+  move a top delay buffer further than 40 µm from its driver halfway
+  towards it. The tile's grt stage repairs slew again after its timing
+  repairs, the eco stage moves LVT drivers of slow loads to SLVT, the route
+  stage's marker session retries past `DRT-1231`, the top runs at 14
+  threads, the slicer forms the main tap's gating after the select (DR55),
+  the drv stage buffers a slow net beside a driver that it cannot upsize
+  (DR56), and the tile's eco stage removes the one supply via stack that a
+  router marker meets (DR57).
 * The release 1.2 items, tried in scratch runs of 1.1's layout (release 1.2
   closure runs): SAT proofs of the top's three data-path mutant survivors,
   the moved output-register leaf driver, `scan_en` timed in the shift mode,
@@ -48,49 +52,49 @@ Main carries changes that no release has built yet.
 
 The design-fault change was laid out in one run of the whole flow on this
 machine from an empty `build/` (design fault runs, second run): tile
-`SIGNOFF PASS`, top `SIGNOFF OPEN` on its mutants alone. Main's tile RTL
-and both levels' clock stages changed after it (design review DR53, DR54),
-and both levels were laid out again in one `make -j2 lane` (adaptation and
-clock slew runs, on commit 008a5f3's RTL and flow). That tile reads
-`SIGNOFF PASS` (27 checks); the top reads `SIGNOFF FAIL` (26 checks pass)
-on `electrical`, one net that the drv stage could not mend (382.2 ps at SS
-against 320), and on `levels`, since the slicer below changed after the
-tile's sign-off; the project's latency report misses 60 ps at TT on one
-clock pin (80.6 ps), and the tile misses the start-utilization target
-(60.2 %). Main's slicer has since been written in a form that synthesizes
-to 33,794 cells (59.8 % at the floorplan) and has not been laid out. A third run from an empty `build/` with
-that slicer and the clock and drv stage changes of DR54 and DR56 stopped at
-the tile's eco stage on three M3 router markers that no move of one cell
-mends (adaptation and clock slew runs, Third run); neither level of it is
-signed off. The design is therefore **not signed off**; Open items names what
-the next run has to mend.
+`SIGNOFF PASS`, top `SIGNOFF OPEN` on its mutants alone. The adaptation and
+clock slew change (design review DR53 to DR57) was laid out in four runs on
+this machine (adaptation and clock slew runs). The fourth, on commit
+583c85b, ran the tile from its eco stage on the third run's routed tile
+(whose earlier stages ran from an empty `build/` with the same inputs and
+thread counts) and the top from its floorplan; it is the layout that main
+describes. A rebuild of 583c85b from an empty `build/` in one go has not
+been run. The tile reads `SIGNOFF PASS` (27 checks); the top reads
+`SIGNOFF OPEN` on its mutants alone (28 checks pass), a row that was open
+before the change. The project's latency report reads 57.6 ps of clock
+slew at TT with no clock pin over 60 ps, and port registers within 34.6 ps
+of their level's mean at every corner; the tile starts at 59.8 %
+utilization. The own checks that ran on that layout pass (figures below;
+adaptation and clock slew runs, Fourth run). The top's mutants stay open,
+so the design is **not signed off**, and no release has built this change.
 
 ## Targets and results
 
 Sign-off figures come from each level's whole `signoff run`, and flat figures
 from the own checks run after them on the same databases: release 1.1's in its
-release record (Release 1.1 run), the design-fault run's in the design fault
-runs record (second run). The adaptation and clock slew run's figures, of a
-layout that main's slicer has since left, are in its own record. Release 1.0's figures are in its release record (Release 1.0
-run). The record column names where 1.1's figure is given.
+release record (Release 1.1 run), main's from the fourth run of the adaptation
+and clock slew change (adaptation and clock slew runs, Fourth run; commit
+583c85b). The design-fault run's figures are in the design fault runs record
+(second run), release 1.0's in its release record (Release 1.0 run). The
+record column names where 1.1's figure is given.
 
-| target | limit | 1.1 measured | design-fault run | record |
+| target | limit | 1.1 measured | main, fourth run | record |
 | --- | --- | --- | --- | --- |
-| lane clock, tile | 1.0 GHz at SS | setup +5.4 ps, all modes and corners (sign-off) | setup +5.1 ps (sign-off) | release record |
-| hold, tile | met at FF | +2.5 ps (sign-off) | +3.7 ps (sign-off) | release record |
-| lane and fabric clocks, top | 1.0 GHz, 400 MHz | setup +10.6 ps at SS, shift +341.3 ps (sign-off); flat +5.4 ps (a tile path), shift +341.3 ps | setup +5.3 ps at SS, shift +813.3 ps (sign-off); flat +5.1 ps, shift +813.3 ps | release record |
-| hold, top | met at FF | +14.9 ps in both modes (sign-off); flat +2.5 ps (a tile path), tile to top +7.4 ps | +15.4 ps in both modes (sign-off); flat +3.7 ps (a tile path), shift +3.7 ps | release record |
-| lane clock insertion | 590 ps, tiles included | tile 207.5 ps; flat 537.7 ps at SS | tile 207.0 ps; top registers 483.4 ps at SS (sign-off); flat 527.0 ps at SS | release record |
-| skew | 100 ps | tile 23.4 ps; flat 77.9 ps at SS over both levels; tile pins spread 23.7 ps | tile 26.7 ps, top registers 63.0 ps (sign-off); flat 62.3 ps at SS over both levels; tile pins spread 18.0 ps | release record |
-| port registers from their level's mean | 50 ps | tile 10.2 ps; top 40.8 ps at SS, 32.8 at TT, 28.1 at FF, fabric clock 7.3 ps (sign-off) | tile 15.7 ps, top 36.4 ps (sign-off) | release record |
-| clock slew at TT | 60 ps | tile 25.7 ps; top 42.5 ps at the flops (sign-off); flat 67.4 ps at every clock pin, 2 over, a miss | tile 23.5 ps, top 44.5 ps at the flops (sign-off); flat 92.2 ps at the input of one west-strip group buffer, 113 clock pins over 60, a miss | release record |
-| transition at the tile clock pins | tile's driver model, 29.5 ps at SS | 22.7 to 24.9 ps at SS | 7.5 ps under the tile's driver model at SS | release record |
-| static IR drop, tile | 0.5 % | 0.091 % at the workload's 23.6 mW (sign-off) | 0.099 % at the workload's 24.1 mW (sign-off) | release record |
-| static IR drop, top | 2.5 % | 0.85 % VDD, 1.34 % VSS from the bump model (sign-off) | 1.37 % from the bump model (sign-off) | release record |
-| routing and DRC | clean | both levels clean (sign-off); the top's route, drv and hold stages ended with 0 violations | both levels clean (sign-off); every route ended with 0 violations | release record |
-| slew | 320 ps at every corner, tile inputs included | tile 301.4 ps, top 275.4 ps at SS (sign-off); flat none over | sign-off's electrical check passes at both levels; flat none over | release record |
+| lane clock, tile | 1.0 GHz at SS | setup +5.4 ps, all modes and corners (sign-off) | setup +6.7 ps, all modes and corners (sign-off) | release record |
+| hold, tile | met at FF | +2.5 ps (sign-off) | +3.8 ps (sign-off) | release record |
+| lane and fabric clocks, top | 1.0 GHz, 400 MHz | setup +10.6 ps at SS, shift +341.3 ps (sign-off); flat +5.4 ps (a tile path), shift +341.3 ps | setup +5.5 ps at SS, shift +818.5 ps (sign-off); flat +5.5 ps, shift +818.5 ps | release record |
+| hold, top | met at FF | +14.9 ps in both modes (sign-off); flat +2.5 ps (a tile path), tile to top +7.4 ps | +16.4 ps in both modes (sign-off); flat +3.8 ps in both modes, tile to top +14.4 ps | release record |
+| lane clock insertion | 590 ps, tiles included | tile 207.5 ps; flat 537.7 ps at SS | tile 212.7 ps; top registers 490.3 ps mean at SS (sign-off); flat 540.3 ps at SS | release record |
+| skew | 100 ps | tile 23.4 ps; flat 77.9 ps at SS over both levels; tile pins spread 23.7 ps | tile 21.9 ps, top registers 74.3 ps (sign-off); flat 75.9 ps at SS over both levels; tile pins spread 25.1 ps | release record |
+| port registers from their level's mean | 50 ps | tile 10.2 ps; top 40.8 ps at SS, 32.8 at TT, 28.1 at FF, fabric clock 7.3 ps (sign-off) | tile 10.2 ps; top 32.5 ps at SS, 24.9 at TT, 22.3 at FF, fabric clock 12.3 ps (sign-off) | release record |
+| clock slew at TT | 60 ps | tile 25.7 ps; top 42.5 ps at the flops (sign-off); flat 67.4 ps at every clock pin, 2 over, a miss | tile 26.3 ps, top 57.6 ps at the flops (sign-off); flat 57.6 ps at every clock pin, 0 over | release record |
+| transition at the tile clock pins | tile's driver model, 29.5 ps at SS | 22.7 to 24.9 ps at SS | 9.0 ps under the tile's driver model at SS | release record |
+| static IR drop, tile | 0.5 % | 0.091 % at the workload's 23.6 mW (sign-off) | 0.096 % at the workload's 24.3 mW (sign-off) | release record |
+| static IR drop, top | 2.5 % | 0.85 % VDD, 1.34 % VSS from the bump model (sign-off) | 0.87 % VDD, 1.38 % VSS from the bump model (sign-off) | release record |
+| routing and DRC | clean | both levels clean (sign-off); the top's route, drv and hold stages ended with 0 violations | both levels clean (sign-off); every route ended with 0 violations, the tile's after three supply via stacks were removed | release record |
+| slew | 320 ps at every corner, tile inputs included | tile 301.4 ps, top 275.4 ps at SS (sign-off); flat none over | tile 298.8 ps, top 261.9 ps at SS (sign-off); flat none over | release record |
 | LVS | clean | both levels pass | both levels pass | release record |
-| decisions, taps, α against the model | bit exact | 12 of 12 bench runs on the RTL; the 11 functional runs on both levels' synthesized and final netlists | 12 of 12 bench runs on the RTL; sign-off `gatesim` 24 of 24 items at the top | sign-off `bench`, `gatesim` |
+| decisions, taps, α against the model | bit exact | 12 of 12 bench runs on the RTL; the 11 functional runs on both levels' synthesized and final netlists | sign-off `bench` 16 of 16 items and `gatesim` 24 of 24 at the top | sign-off `bench`, `gatesim` |
 | random valid drop-outs | at least 1 per 100 cycles | 48 drop-outs in 1,958 cycles (longest burst 11, longest valid run 58), bit exact on the RTL and both levels' netlists | same case, bit exact on the RTL and both levels' netlists | bench `dropout`, `gatesim` |
 | throughput | 64 symbols per valid word | `FIGURE symbols_per_cycle 64` | `FIGURE symbols_per_cycle 64` | bench `workload` |
 | adaptation loop | at most 11 cycles | 9 advances | 9 advances | model test |
@@ -99,11 +103,11 @@ run). The record column names where 1.1's figure is given.
 | mutants, top | 85 % of 30 | 25 of 30 (24 by the design's own bench), a miss | 25 of 30 (24 by the design's own bench), a miss | verification plan, Mutants |
 | outline | about 2:1, fixed at RTL freeze | 482.274 x 261.630 µm (1.84:1), 126,177 µm², within the 1.1 goal of 126,178 µm² | 482.274 x 261.630 µm, unchanged | specification, Floorplan |
 | channels between tiles | at most 12 µm | 1.122 µm | 1.122 µm | `make check-floorplan` |
-| tile start utilization | 58 % | 58.0 % at the floorplan | 59.0 % at the floorplan (58 ± 2) | `make check-floorplan` |
+| tile start utilization | 58 % | 58.0 % at the floorplan | 59.8 % at the floorplan (58 ± 2) | `make check-floorplan` |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5, top on M2-M7; sign-off routing passes at both levels | as in 1.1; sign-off routing passes at both levels | release record |
-| SLVT share | at most 32 % a level | tile 24.1 %, top 6.0 % (final netlists) | tile 23.9 %, top 6.3 % (final netlists) | `make report-layout` |
-| scan chains flushed | every chain | the tile's chain of 3,796 flops and the top's 17 chains (3,887 or 3,888 flops through each tile, 270 on `fabric_clk`), final netlists | the tile's chain of 3,862 flops and the top's 17 chains (3,955 flops through each tile, 270 on `fabric_clk`), final netlists | `make scan-flush` |
-| tile cells | about 25,000, corrected at trial synthesis | 32,558 | 33,157 after synthesis | area record |
+| SLVT share | at most 32 % a level | tile 24.1 %, top 6.0 % (final netlists) | tile 22.5 %, top 6.6 % (final netlists) | `make report-layout` |
+| scan chains flushed | every chain | the tile's chain of 3,796 flops and the top's 17 chains (3,887 or 3,888 flops through each tile, 270 on `fabric_clk`), final netlists | the tile's chain of 3,864 flops and the top's 17 chains (3,957 flops through each tile, 270 on `fabric_clk`), final netlists | `make scan-flush` |
+| tile cells | about 25,000, corrected at trial synthesis | 32,558 | 33,794 after synthesis | area record |
 | top's own cells | about 12,000, corrected at trial synthesis | 7,896 | 8,609 after synthesis | trial synthesis |
 
 ## Open items
@@ -113,32 +117,11 @@ run). The record column names where 1.1's figure is given.
   counts at the release bars. Sign-off's own analysis did not run on the five
   survivors ("the design is too large"), which are argued unobservable, three
   of them by SAT proofs (verification plan, Mutants).
-* Clock slew at TT (own check `report-latency-TT`, `signoff/pending`): 80.6 ps
-  at `clkdelay_1_1_u_lms_u_r2_gate_u_icg2352/A`, one clock pin over 60 ps, on
-  the adaptation and clock slew run's layout (design-fault run: 92.2 ps and
-  113 pins; release 1.1: 67.4 ps and 2 pins). The tiles' clock pins and the
-  west strip now pass. The pin is the input of the delay buffer that the
-  branch balance put at the LMS `r2` clock gate, 54 µm from the BUFx12 that
-  drives it; the balance places a gate's delay buffers at the gate whatever
-  that distance (design review DR54, adaptation and clock slew runs).
-* Slew at the top (sign-off `electrical`): 382.2 ps at
-  `u_fabric.phase_error_reg/SI` at SS on that layout, four pins over 320 ps,
-  all on the net that the QN of `u_fabric.phase_word[7]_reg` drives. The drv
-  stage left it: its loads lie within 14.5 µm of the flop, nearer than a
-  relay's 20 µm, and its rule upsizes only inverters and buffers
-  (adaptation and clock slew runs).
-* Tile start utilization (own check `check-floorplan`): 60.2 % at the
-  floorplan on that layout's tile against the requirements' 58 % (the check
-  allows 2 points), a miss. The outline is frozen, and that tile's synthesis
-  gave 34,144 cells against the design-fault run's 33,157 for one flop and a
-  few dozen gates more. Main's slicer forms the main tap's gating after the
-  select instead, the same function, and synthesizes to 33,794 cells, 59.8 %
-  at the floorplan; it has not been laid out.
-* Tile routing on the third run: the route stage's second route left three
-  M3 markers between signal wires and a power strap's via landings, each
-  with four to six cells at it, which the eco stage's marker moves do not
-  handle, so the tile of that run is not clean (adaptation and clock slew
-  runs, Third run).
+* The tile eco stage's check after a via stack removal runs the router's
+  check on the whole tile in two sessions of about 28 GB each (two trial
+  copies beside the top's route were stopped by the kernel's out-of-memory
+  killer), so the eco stage should not run beside a top stage that routes
+  (adaptation and clock slew runs, Fourth run).
 * The spine centre is the top's most congested region, so any change to the
   top's placement or repairs can send a clock leaf net over the tiles and
   reopen the clock check (design review DR43).
