@@ -440,9 +440,10 @@ ps at SS, shift +818.5 ps, hold +3.8 ps at FF in both modes, tile to top
 +14.4 ps; 63,582 scan inputs and 64,199 SE pins timed; no pin over its
 slew limit), ``make report-layout`` (SLVT 22.5 % in the tile, 6.6 % in the
 top; channels 1.074 to 1.122 µm), ``make report-latency`` (table above),
-``make scan-flush`` and ``make check-floorplan`` (above) pass. The faults
-of ``reports-fault`` and ``handoff-fault`` ran after sign-off (see the end
-of this record). The four-state reset and power-up simulations ran on the
+``make scan-flush`` and ``make check-floorplan`` (above) pass. After sign-off,
+``make -k -j 2 reports-fault`` failed on each of its seven faults (timing,
+slew, annotation, scan hop, scan enable, layout, latency) as it must, and
+``make handoff-fault`` stopped on the empty FF view as it must. The four-state reset and power-up simulations ran on the
 RTL in the third run and were not run again (their inputs did not change).
 Short excerpts of both sign-off runs, the latency summary at TT and the
 eco stage's marker repair are in ``runs/adaptation_clock_fourth_run.txt``;
